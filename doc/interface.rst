@@ -1,0 +1,379 @@
+Clearwater-TMU interface
+########################
+
+This document gives what you see at the ports and registers of ``tmu``. All
+request and result ports are valid/ready interfaces on ``clk``: a transfer
+takes place at a rising edge of ``clk`` at which both ``valid`` and ``ready``
+are 1. A source keeps ``valid`` and its data stable until the transfer.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - west
+     - Core clock, 937.5 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - Core reset, active low, asynchronous assertion
+   * - ``hdr_valid``, ``hdr_ready``
+     - in, out
+     - 1, 1
+     - west
+     - Message header handshake
+   * - ``hdr_data``
+     - in
+     - 128
+     - west
+     - Message header
+   * - ``post_valid``, ``post_ready``
+     - in, out
+     - 1, 1
+     - north
+     - Posted-receive handshake
+   * - ``post_data``
+     - in
+     - 128
+     - north
+     - Posted receive
+   * - ``res_valid``, ``res_ready``
+     - out, in
+     - 1, 1
+     - east
+     - Result handshake
+   * - ``res_data``
+     - out
+     - 128
+     - east
+     - Result
+   * - ``apb_pclk``
+     - in
+     - 1
+     - south
+     - APB clock, 200 MHz, asynchronous to ``clk``
+   * - ``apb_presetn``
+     - in
+     - 1
+     - south
+     - APB reset, active low, asynchronous assertion
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - south
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - south
+     - Byte address; bits 1:0 are ignored
+   * - ``apb_pwdata``, ``apb_prdata``
+     - in, out
+     - 32, 32
+     - south
+     - APB data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1, 1
+     - south
+     - APB completion and error
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - south
+     - Scan chains. Chains 0 to 2 are on ``clk``, chain 3 on ``apb_pclk``.
+       ``scan_out`` is 0 until the chains are stitched.
+
+Ports on ``clk`` are timed from the mean clock arrival at the unit's
+registers. Outside the unit, header inputs use 480 ps, posted-receive inputs
+530 ps and result outputs 430 ps of the 1,067 ps cycle, and the ready signal
+of each interface has the same budget in the other direction. APB inputs and
+outputs have 2.25 ns of the 5 ns cycle outside the unit.
+
+Requests
+========
+
+Message header (``hdr_data``)
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - Context
+   * - 35:16
+     - Source rank
+   * - 67:36
+     - Tag
+   * - 115:68
+     - Message handle
+   * - 127:116
+     - Reserved, ignored
+
+Posted receive (``post_data``)
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - Context
+   * - 35:16
+     - Source rank
+   * - 67:36
+     - Tag
+   * - 115:68
+     - Receive descriptor
+   * - 116
+     - Any-source: the source is not compared
+   * - 117
+     - Any-tag: the tag is not compared
+   * - 127:118
+     - Reserved, ignored
+
+Results
+=======
+
+Every accepted request gives exactly one result on ``res_data``, however
+long ``res_ready`` stays low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 1:0
+     - Status: 0 hit, 1 stored, 2 overflow, 3 error
+   * - 2
+     - Kind: 0 header, 1 posted receive
+   * - 13:3
+     - Bin
+   * - 15:14
+     - 0
+   * - 31:16
+     - Context of the request
+   * - 79:32
+     - Handle
+   * - 127:80
+     - Descriptor
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Status
+     - Handle
+     - Descriptor
+   * - Header
+     - hit
+     - The header's
+     - The matched posted receive's
+   * - Header
+     - stored
+     - The header's
+     - 0
+   * - Posted receive
+     - hit
+     - The matched message's
+     - The posted receive's
+   * - Posted receive
+     - stored
+     - 0
+     - The posted receive's
+   * - Either
+     - overflow or error
+     - The header's, or 0
+     - The posted receive's, or 0
+
+Matching
+========
+
+The bin of a request is the XOR hash of its context given in the
+specification (*Clearwater-TMU specification*, section Bin hash). A header
+hits the oldest posted receive of its bin, in posting order, that has the
+header's context and, unless masked by that receive's any-source and any-tag
+flags, the header's source and tag. A posted receive hits the oldest stored
+header of its bin with the receive's context and, unless masked by the
+receive's own flags, its source and tag. A hit removes the matched entry. A
+miss stores the request at the tail of its list, so a header waits among the
+unexpected messages and a posted receive among the posted receives.
+
+Each engine stores at most 1,024 entries, over the 512 bins whose
+``bin[1:0]`` is the engine's number. A miss in an engine with no free entry
+returns the overflow status, stores nothing and increments the overflow
+counter.
+
+An uncorrectable head-table word ends the request with the error status,
+changes no list and sets the sticky error bit. A correctable one is corrected,
+counted and written back, and the request proceeds normally.
+
+Ordering and outcomes
+=====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet on
+     - Outcome
+   * - One bin
+     - Resolved in arrival order, which is handshake order, with a header
+       before a posted receive accepted at the same edge. Their results
+       leave in the same order.
+   * - Different bins
+     - The order of their results is free.
+   * - One engine's free entries
+     - The entry that a store takes is not visible at the ports. An overflow
+       is returned only when all 1,024 entries of the engine are in use.
+   * - One bank or one head-table SRAM
+     - Only latency changes.
+   * - One core register, from APB and the core
+     - A counter increment and an APB read in the same cycle: the read
+       returns the value before or after the increment, either may be seen.
+       A write of 1 to a sticky status bit and a new setting of that bit in
+       the same cycle: the bit stays set.
+   * - ``ECC_INJECT`` and head-table writes
+     - The mask applies to the first head-table word written after the APB
+       write completes, and is then cleared.
+
+Rates and latency
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Figure
+   * - Hit at the head of a list, nothing else in flight
+     - ``res_valid`` 10 cycles after the request's handshake (limit 11)
+   * - Each further entry walked
+     - 3 cycles (limit 3)
+   * - Requests spread over many bins, hits within two entries
+     - One request every two cycles or better
+   * - All requests on one context (one bin)
+     - About one request every nine cycles, because one bin is serialized
+
+A ready output can be low for a while in normal operation, when a window,
+walker or result slot is full, or while new walks are paused.
+
+Registers
+=========
+
+The registers are 32 bits wide at word addresses. APB-domain registers answer
+with no wait state. Core-domain registers add wait states for a handshake
+across the clocks, about three ``apb_pclk`` cycles. An address that is not
+listed answers with ``PSLVERR``. A write to a read-only register is ignored
+and answers OKAY. While the core is in reset or clearing its head tables, an
+access to a core register answers with ``PSLVERR`` and has no effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Domain
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - APB
+     - RO
+     - 0x544D5501
+     - Unit identifier
+   * - 0x004
+     - ``SENSOR_CTRL``
+     - APB
+     - RW
+     - 0
+     - Bit 0 ``en``; bits 13:8 ``trim``
+   * - 0x008
+     - ``SENSOR_DATA``
+     - APB
+     - RO
+     - 0
+     - Bits 9:0 temperature code; bits 23:16 voltage code; bit 30 alarm,
+       synchronized; bit 31 ``valid``, set by the first code after ``en``
+       rises and cleared when ``en`` is written 0
+   * - 0x100
+     - ``CTRL``
+     - core
+     - RW
+     - 0
+     - Bit 0 ``pause``: no new walk starts while it is 1
+   * - 0x104
+     - ``STATUS``
+     - core
+     - RW
+     - 0
+     - Bit 0 ``ecc_error``, sticky, cleared by writing 1; bit 1 ``alarm``,
+       RO; bit 2 ``paused``, RO, 1 while pause or the alarm holds new walks
+   * - 0x108
+     - ``ECC_INJECT``
+     - core
+     - RW
+     - 0
+     - Bits 6:0: check bits to invert in the next head-table word written.
+       Reads back 0 once used. One inverted bit gives a correctable word,
+       two give an uncorrectable one.
+   * - 0x10C
+     - ``ECC_CORRECTED``
+     - core
+     - RO
+     - 0
+     - Count of corrected head-table words, wrapping at 2^32
+   * - 0x110
+     - ``OVERFLOWS``
+     - core
+     - RO
+     - 0
+     - Count of overflow results, wrapping at 2^32
+
+The sensor codes are captured at every ``apb_pclk`` edge at which the
+sensor's ``code_valid`` is 1 and ``en`` is 1.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum
+     - What it clears
+     - What stays
+   * - ``rst_n``
+     - 20 ns, both clocks running
+     - Every request and result in the core, every stored entry, the core
+       registers; then both head tables are cleared in 2,048 cycles
+     - APB-domain registers, the sensor controls
+   * - ``apb_presetn``
+     - 20 ns, ``apb_pclk`` running
+     - The bridge, ``SENSOR_CTRL``, ``SENSOR_DATA``
+     - Everything in the core, core registers, requests in flight
+
+``hdr_ready`` and ``post_ready`` are 0, and ``res_valid`` is 0, from two
+``clk`` edges after ``rst_n`` falls until the head tables are cleared, about
+2,052 cycles after ``rst_n`` rises. ``apb_pready`` is 0 from two
+``apb_pclk`` edges after ``apb_presetn`` falls until four edges after it
+rises. A transfer accepted in the two cycles before the reset takes effect is
+dropped with the rest. A core-register access made in the first cycle after
+the clearing ends is served normally.
