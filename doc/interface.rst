@@ -251,7 +251,8 @@ Ordering and outcomes
        A write of 1 to a sticky status bit and a new setting of that bit in
        the same cycle: the bit stays set.
    * - ``ECC_INJECT`` and head-table writes
-     - The mask applies to the first head-table word written after the APB
+     - The mask applies to the first head-table word written after the core
+       register is loaded, which is a few ``clk`` cycles before the APB
        write completes, and is then cleared.
 
 Rates and latency
@@ -377,3 +378,37 @@ Resets
 rises. A transfer accepted in the two cycles before the reset takes effect is
 dropped with the rest. A core-register access made in the first cycle after
 the clearing ends is served normally.
+
+Sensor codes
+============
+
+The sensor converts while ``SENSOR_CTRL.en`` is 1 and delivers a new pair of
+codes every 16 ``apb_pclk`` cycles. ``SENSOR_DATA`` shows the first pair, with
+``valid`` set, from the 17th ``apb_pclk`` edge after the edge that completes
+the write of ``en``. While ``en`` is 0, no code is captured and ``SENSOR_DATA``
+keeps the last codes with ``valid`` at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Value
+     - Range
+   * - Temperature code
+     - round(4 × (T + 40)) + trim, with T in °C and ``trim`` read as a signed
+       6-bit number
+     - 0 to 1,023 after clipping, 260 at 25 °C with no trim
+   * - Voltage code
+     - round(V / 5 mV), with V the sensor supply
+     - 0 to 255 after clipping, 140 at 0.70 V
+   * - Alarm
+     - 1 while T is 105 °C or more, whatever ``en`` and ``trim`` are
+     - 0 or 1
+
+Rounding takes halves away from zero, and the trim is added before the code
+is clipped. The alarm reaches ``SENSOR_DATA`` and ``STATUS`` through two
+flops of each clock.
+
+In simulation the sensor model reads T and V from the variables
+``temperature_c`` and ``supply_v`` of the package ``pvt_sensor_env``, which
+start at 55.0 °C and 0.70 V and which the testbench can set at any time.

@@ -639,8 +639,11 @@ The core side's read-data register has no reset.
      - APB
      - Synchronized alarm, for ``SENSOR_DATA``
 
-The bridge sees the core as inactive from ``core_reset_apb_n`` falling until
-``core_active``, synchronized into the APB domain, is 1 again.
+While ``core_reset_apb_n`` is low, the bridge answers a core-register access
+with ``PSLVERR`` at once. Otherwise the core side answers the handshake, and
+refuses the access, ignoring a write and returning ``PSLVERR``, while
+``core_active`` is 0. The decision is taken in the core domain so that an
+access in the first cycle after the clearing ends is served.
 
 ``tmu_sensor_if`` drives the sensor's ``en`` and ``trim`` from registers in
 the APB domain, captures ``temp_code`` and ``volt_code`` at each edge at
