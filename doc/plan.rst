@@ -336,9 +336,11 @@ rule and resolves one head hit about every nine cycles.
 Match engine
 ============
 
-Each engine holds four 256x128 banks, ``WALKERS`` walkers (a module default
-of 6, allowed range 4 to 8), a 1,024-bit free-entry map and the list update
-logic. The bins of an engine are those with ``bin[1:0]`` equal to its number.
+Each engine holds four 256x128 banks, ``WALKERS`` walkers, a 1,024-bit
+free-entry map and the list update logic. ``WALKERS`` may be 4 to 8. The
+module default is 5, the count that brought the first synthesis of the engine
+nearest its planned 22,000 cells (20,730 cells with 5 walkers, 23,601 with 6).
+Five walkers compare 5/3 entries a cycle. The bins of an engine are those with ``bin[1:0]`` equal to its number.
 
 A walker issues a bank read, the bank wrapper captures the word one cycle
 later, and the walker registers the compare in the third cycle. Each bank

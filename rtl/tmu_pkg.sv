@@ -3,7 +3,7 @@
 package tmu_pkg;
 
   // engine sizing
-  localparam int WALKERS = 6;
+  localparam int WALKERS = 5;
   localparam int WALKER_BITS = 3;
   localparam int RESULT_SLOTS = 6;
   localparam int ENGINES = 4;

@@ -1,0 +1,148 @@
+# Clearwater-TMU build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD := build
+
+.PHONY: all synth-engine synth-tmu model sim equiv-engine early-engine early-tmu ci ci-bench ci-early-tmu signoff FORCE
+
+all: synth-engine synth-tmu
+
+include tools/tools.mk
+-include flow/layout.mk
+
+# Read the source list of a level from its design file, and stop when it has none.
+design_files = $(or $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)),\
+  $(error no source list in $(1)))
+
+# A stage depends on a stamp that holds the hash of its inputs' content and of the words that shape it.
+# The stamp is written only when the hash changes, so that a stage reruns when its inputs change and
+# never for a new date alone. $(1) files, $(2) words
+define stamp
+	$(need_platform)@mkdir -p $(@D)
+	@test -n "$(strip $(1))" || { echo "$@: no input files"; exit 1; }
+	@{ printf '%s\n' $(2); sha256sum $(1); } | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; echo "$(@D): inputs changed"; fi
+endef
+
+# engine synthesis
+ENGINE_SYNTH := $(BUILD)/engine/synth
+ENGINE_RTL = $(call design_files,designs/engine.json)
+ENGINE_SDC := constraints/engine.sdc
+ENGINE_MACROS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+$(ENGINE_SYNTH)/inputs.sha256: FORCE
+	$(call stamp,designs/engine.json $(ENGINE_RTL) $(ENGINE_SDC) $(ENGINE_MACROS) $(SLOW_CELL_LIBS) \
+	  tools/synth.tcl tools/tools.mk,tmu_engine)
+
+$(ENGINE_SYNTH)/synth.v: $(ENGINE_SYNTH)/inputs.sha256
+	@echo "synthesis of tmu_engine"
+	@printf '%s\n' $(ENGINE_RTL) > $(ENGINE_SYNTH)/files.f
+	@$(call synthesize,tmu_engine,$(ENGINE_SYNTH)/files.f,$(ENGINE_SDC),$(ENGINE_SYNTH),,$(ENGINE_MACROS))
+	@$(call synthesis_summary,$(ENGINE_SYNTH))
+
+synth-engine: $(ENGINE_SYNTH)/synth.v
+
+# top synthesis, with the engine as a black box unless its timing view is given
+TMU_SYNTH := $(BUILD)/tmu/synth
+TMU_RTL = $(call design_files,design.json)
+TMU_SDC := constraints/tmu.sdc
+TMU_ENGINE_VIEW ?=
+SENSOR_VIEW := $(wildcard views/pvt_sensor/pvt_sensor_ss.lib)
+TMU_MACROS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(SENSOR_VIEW) $(TMU_ENGINE_VIEW)
+TMU_BOXES = $(if $(TMU_ENGINE_VIEW),,tmu_engine) $(if $(SENSOR_VIEW),,pvt_sensor)
+
+$(TMU_SYNTH)/inputs.sha256: FORCE
+	$(call stamp,design.json $(TMU_RTL) $(TMU_SDC) $(TMU_MACROS) $(SLOW_CELL_LIBS) \
+	  tools/synth.tcl tools/tools.mk,tmu $(TMU_BOXES))
+
+$(TMU_SYNTH)/synth.v: $(TMU_SYNTH)/inputs.sha256
+	@echo "synthesis of tmu, black boxes: $(strip $(TMU_BOXES))"
+	@printf '%s\n' $(TMU_RTL) > $(TMU_SYNTH)/files.f
+	@$(call synthesize,tmu,$(TMU_SYNTH)/files.f,$(TMU_SDC),$(TMU_SYNTH),$(TMU_BOXES),$(TMU_MACROS))
+	@$(call synthesis_summary,$(TMU_SYNTH))
+
+synth-tmu: $(TMU_SYNTH)/synth.v
+
+# engine equivalence, of the synthesized netlist unless the flow names a later one
+ENGINE_EQUIV := $(BUILD)/engine/equiv
+EQUIV_NETLIST ?= $(ENGINE_SYNTH)/synth.v
+EQUIV_BUDGET_S := 3600
+
+$(ENGINE_EQUIV)/inputs.sha256: FORCE $(ENGINE_SYNTH)/synth.v $(EQUIV_NETLIST)
+	$(call stamp,designs/engine.json $(ENGINE_RTL) $(ENGINE_SYNTH)/synth.v $(EQUIV_NETLIST) $(ENGINE_MACROS) \
+	  $(SLOW_CELL_LIBS) tools/equivalence/job.yaml.in tools/equivalence/remove_ports.py tools/tools.mk,$(EQUIV_NETLIST))
+
+$(ENGINE_EQUIV)/passed: $(ENGINE_EQUIV)/inputs.sha256
+	@echo "equivalence of $(EQUIV_NETLIST) with the engine's RTL"
+	@rm -rf $(ENGINE_EQUIV)/in $@
+	@mkdir -p $(ENGINE_EQUIV)/in
+	@$(call reference,tmu_engine,$(ENGINE_RTL),$(SLOW_CELL_LIBS) $(ENGINE_MACROS),scan_out,$(ENGINE_EQUIV)/in/ref.v)
+	@python3 tools/equivalence/remove_ports.py $(EQUIV_NETLIST) tmu_engine $(ENGINE_EQUIV)/in/net.v scan_out
+	@cp -r $(ENGINE_SYNTH)/stages $(ENGINE_EQUIV)/in/stages
+	@$(call equivalence_job,tmu_engine,clk,$(SLOW_CELL_LIBS) $(ENGINE_MACROS),$(EQUIV_BUDGET_S),$(ENGINE_EQUIV)/job.yaml)
+	@$(call equivalence,$(ENGINE_EQUIV))
+	@touch $@
+
+equiv-engine: $(ENGINE_EQUIV)/passed
+
+# protocol models, outside CI
+model:
+	model/murphi/run.sh $(BUILD)/model
+
+# testbench runs in the simulator, with the macros' models in place of the sensor stub
+SIM := $(BUILD)/sim
+SIM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_2048x39.sv tb/pvt_sensor_model.sv
+SIM_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+SIM_TESTS = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+
+sim:
+	@mkdir -p $(SIM)
+	@printf '%s\n' $(filter-out views/pvt_sensor/pvt_sensor.v,$(TMU_RTL)) $(SIM_BENCH) $(SIM_MODELS) > $(SIM)/files.f
+	@failed=0; for test in $(SIM_TESTS); do \
+	  name=$${test#+test=}; \
+	  if $(call simulate,$(SIM)/files.f,tmu_tb,$$test,$(SIM)/$$name.log) \
+	     && [ "$$(tail -1 $(SIM)/$$name.log)" = "BENCH PASS" ]; then \
+	    echo "sim $$name: pass"; \
+	  else \
+	    echo "sim $$name: FAIL, see $(SIM)/$$name.log"; failed=1; \
+	  fi; \
+	done; exit $$failed
+
+# constraints and taps before routing, on the placed layout where the flow gives one
+ENGINE_PLACED ?= $(ENGINE_SYNTH)/synth.v
+TMU_PLACED ?= $(TMU_SYNTH)/synth.v
+
+early-engine: $(ENGINE_PLACED)
+	signoff run signoff/engine.toml --early $<
+
+early-tmu: $(TMU_PLACED)
+	signoff run signoff/tmu.toml --early $<
+
+# CI sequence, in order. The layout flow gives ci-place-engine (the engine through placement)
+# and ci-floorplan-check (both levels against the floorplan and scan targets). CI places only
+# the engine, so the top's early run takes its synthesized netlist.
+CI_STEPS ?= ci-bench synth-engine ci-place-engine equiv-engine early-engine synth-tmu ci-early-tmu ci-floorplan-check
+
+ci:
+	@for step in $(CI_STEPS); do echo "ci: $$step"; $(MAKE) --no-print-directory $$step; done
+
+ci-bench:
+	signoff run signoff/engine.toml --only lock,design,bench
+	signoff run signoff/tmu.toml --only lock,design,bench
+
+ci-early-tmu: $(TMU_SYNTH)/synth.v
+	signoff run signoff/tmu.toml --early $<
+
+# whole sign-off, the engine first, after every level is rebuilt to its layout
+SIGNOFF_BUILDS ?= synth-engine synth-tmu layout
+
+signoff:
+	$(MAKE) --no-print-directory $(SIGNOFF_BUILDS)
+	signoff run signoff/engine.toml
+	signoff run signoff/tmu.toml
+
+FORCE:

@@ -1,0 +1,144 @@
+Design review
+#############
+
+The plan was reviewed before design work, against the requirements alone, by
+working concrete cases through it. A second reading of the plan added the
+last three rows. Each row gives the failing case, its severity, the change
+made, and the bench run or flow run that covers it. Bench runs are named by
+their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Two misses in one engine on consecutive edges both take the
+       look-ahead free entry, so one entry joins two lists and the last free
+       entry is given twice without an overflow.
+     - High
+     - One allocation per engine per cycle. The search leaves out the entry
+       taken in the current cycle, and overflow is decided on that masked
+       map.
+     - ``overflow`` (back-to-back misses after reset and with one entry
+       left), pipeline model
+   * - 2
+     - An overflow or an uncorrectable head-table word writes nothing back,
+       so its bin stays in flight and the unit hangs.
+     - High
+     - A request that writes nothing leaves the in-flight set when its
+       result enters the merge.
+     - ``overflow``, ``ecc`` (a request to the same bin after each),
+       pipeline model
+   * - 3
+     - Round-robin port picking lets a post overtake an earlier header of
+       the same bin behind a full window.
+     - High
+     - Pick the older port head, headers first on a tie. A younger request
+       passes a blocked one only if no request buffered in that port has
+       its bin.
+     - ``ordering``, the random runs compare results in handshake order
+   * - 4
+     - All traffic on one context falls in one bin and is serialized, far
+       below one request every two cycles.
+     - High
+     - None in hardware. The specification states that the sustained rate
+       holds for requests spread over bins, and gives the single-bin rate.
+     - ``workload`` and ``single_bin``
+   * - 5
+     - Write-backs ahead of reads seldom pair, so random bins sustain only
+       0.52 requests a cycle.
+     - Medium
+     - Reads go first. A cycle writes when no read is eligible, when two
+       waiting words fall in different SRAMs, or when four words wait.
+     - ``workload``
+   * - 6
+     - With bank ``e[9:8]``, the first 256 entries all fall in bank 0.
+     - Medium
+     - Bank ``e[1:0]``, row ``e[9:2]``.
+     - ``latency`` (six concurrent long walks in one engine)
+   * - 7
+     - With ``res_ready`` low, a hit can leave the merge before the stored
+       result that it matched.
+     - Medium
+     - Each engine's results leave the merge in completion order.
+     - ``backpressure``
+   * - 8
+     - One more register at the head-table capture or the walker address
+       makes a head hit 11 cycles or a walker step 4.
+     - Low
+     - The dispatch register captures the SRAM output, with the decode before
+       it. No flop sits between the next-pointer register and the bank
+       address pins.
+     - ``latency`` (``head_hit_cycles`` and ``entry_step_cycles``)
+   * - 9
+     - A corrected error in the word that is not written back is counted on
+       every read, and a second upset makes it uncorrectable.
+     - Low
+     - A corrected word is always written back.
+     - ``ecc`` (the counter reads 1 after two hits)
+   * - 10
+     - With a plain fold, contexts that differ only above bit 10 all land in
+       engine 0 and one SRAM.
+     - Medium
+     - An XOR hash in which every bin bit depends on four context bits,
+       some above bit 4.
+     - ``wildcards`` (prefix contexts, results per engine), model tests
+   * - 11
+     - A core reset during an APB access returns stale data with OKAY, or
+       its late acknowledge completes the next access.
+     - Medium
+     - Core reset at least 20 ns with both clocks running. The read-data
+       register has no reset, and a new request waits for the acknowledge to
+       fall.
+     - ``core_reset`` (every cycle offset of an access), ``apb_reset``
+   * - 12
+     - The bridge serves core registers during the head-table clearing, so
+       an injection write can corrupt a bin.
+     - Medium
+     - Core-register accesses answer ``PSLVERR`` until the clearing ends.
+     - ``registers``, ``core_reset``
+   * - 13
+     - About 260 engine pins on M4 do not fit a 12 um gap in the inner bank
+       column.
+     - High
+     - The gap is sized from the pin list.
+     - Engine floorplan and placement, the floorplan check in CI
+   * - 14
+     - Clocking SRAMs 50 ps early at SS leaves little hold margin at FF and
+       spends half the skew budget.
+     - Medium
+     - At most one buffer level early, delay cells for the rest of the hold,
+       a written skew budget.
+     - Clock-tree runs (not yet run)
+   * - 15
+     - The sensor and its halo fill the die center, so the clock root and
+       trunk cannot be there.
+     - Medium
+     - Root placed outside the halo, trunk routed round it.
+     - Top floorplan, clock-tree runs (not yet run)
+   * - 16
+     - Result slots freed at write-back let twelve results meet six places
+       under back-pressure, and results are lost.
+     - High
+     - A result slot is released only when its result leaves the engine's
+       result queue for the result register.
+     - ``backpressure``, pipeline model
+   * - 17
+     - Engines never wait to respond, so a shared four-word write-back
+       buffer can receive five words and lose one.
+     - High
+     - Each walker owns storage for its two possible words, reserved at the
+       head-table read.
+     - ``workload``, ``ecc``, pipeline model
+   * - 18
+     - An asynchronous reset reaches synchronously reset flops at different
+       edges, so a half-reset request or result can be taken.
+     - Medium
+     - Two plain flops follow each reset synchronizer, and every reset and
+       ready gate is driven from the last one.
+     - ``core_reset``, ``apb_reset``

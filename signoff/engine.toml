@@ -1,0 +1,64 @@
+include = "signoff/engine.limits.toml"
+design = "designs/engine.json"
+
+[files]
+synth = "build/engine/synth/synth.v"
+def = "build/engine/layout/final.def"
+gds = "build/engine/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/scan_off.sdc", "constraints/engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/engine_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Boundary budgets, as derived in the constraints document
+[[timing.port]]
+name = ["req_*"]
+modes = ["func"]
+input_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = ["rsp_*"]
+modes = ["func"]
+output_ns = [0.0, 0.76]
+
+[[timing.port]]
+name = ["rst_n", "scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.48]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.533]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.533]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
