@@ -65,11 +65,6 @@ set_max_delay 1066.67 -ignore_clock_latency -from [get_clocks clk] -to [get_cloc
 # Drop hold between the two clocks, as in functional mode.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
 
-# The bridge puts the held read data and its error flag on apb_prdata and apb_pslverr without an APB
-# register, two APB edges after the data settled. Give these paths the same core period on the chip,
-# which with the 3.0 ns outside the port makes 4.07 ns.
-set_max_delay 4066.67 -ignore_clock_latency -from [get_clocks clk] -to [get_ports {apb_prdata[*] apb_pslverr}]
-
 # The sensor's alarm changes at any time and is synchronized into both domains.
 # Bound its wires to one core period.
 set_max_delay 1066.67 -ignore_clock_latency -from [get_pins u_sensor/alarm]

@@ -256,8 +256,8 @@ each stage's register is loaded, counting the handshake edge as 0.
      - Window and in-flight check, head-table read of both SRAMs
      - ``tmu_order``, ``tmu_head``
    * - 3
-     - ECC correction, then the dispatch register of the chosen engine,
-       which captures the SRAM output
+     - ECC correction, then the dispatch register, which captures the SRAM
+       output and is shared by the four engines with a valid for each
      - ``tmu_head``
    * - 4
      - Engine input register, walker loaded

@@ -64,6 +64,9 @@ module tmu_regs (
   logic        acknowledge_apb;
   logic        core_answer;
   logic        core_complete;
+  logic        answered;
+  logic [31:0] answer_rdata;
+  logic        answer_refused;
   logic [31:0] local_rdata;
   logic [2:0]  hold_index;
   logic        hold_write;
@@ -151,17 +154,39 @@ module tmu_regs (
     .q     (acknowledge_apb)
   );
 
-  // APB response
+  // Capture the core's answer in the APB domain. The synchronized acknowledge
+  // enables the capture, and the core holds its answer until the request falls.
   assign core_answer = request & acknowledge_apb;
-  assign core_complete = core_answer | ~core_reset_apb_n;
+
+  always_ff @(posedge apb_clk) begin
+    if (core_answer) begin
+      answer_rdata <= core_rdata;
+      answer_refused <= core_refused;
+    end
+  end
+
+  always_ff @(posedge apb_clk) begin
+    if (!apb_rst_n) begin
+      answered <= 1'b0;
+    end else if (!core_reset_apb_n) begin
+      answered <= 1'b0;
+    end else if (core_answer) begin
+      answered <= 1'b1;
+    end else if (access) begin
+      answered <= 1'b0;
+    end
+  end
+
+  // APB response
+  assign core_complete = answered | ~core_reset_apb_n;
   assign apb_pready = apb_rst_n & access & (~select_core | core_complete);
 
   always_comb begin
     apb_pslverr = 1'b0;
     apb_prdata = local_rdata;
     if (select_core) begin
-      apb_pslverr = ~core_reset_apb_n | (core_answer & core_refused);
-      apb_prdata = core_answer ? core_rdata : 32'd0;
+      apb_pslverr = ~core_reset_apb_n | (answered & answer_refused);
+      apb_prdata = answered ? answer_rdata : 32'd0;
     end else if (!select_local) begin
       apb_pslverr = 1'b1;
     end
