@@ -1,0 +1,29 @@
+# Top layout settings
+
+set design tmu
+
+# floorplan
+set signal_layers M2-M7
+set clock_layers M2-M7
+set macro_orients {fakeram7_2048x39 {MY} pvt_sensor {R0} tmu_engine {R0 MY}}
+set macro_halo {2.0 1.0}
+set sensor_halo 5.0
+set tap_distance 20
+set supply_nets {VDD VSS VDDS}
+
+# placement
+set place_density 0.45
+
+# scan: chains 0 to 2 on clk thread the engines' chains, chain 3 on apb_pclk
+set scan_band 5.0
+set scan_plan {
+  {0 clk {{u_engine0 0} {u_engine0 1} {u_engine2 0}}}
+  {1 clk {{u_engine1 0} {u_engine1 1} {u_engine2 1}}}
+  {2 clk {{u_engine3 0} {u_engine3 1}}}
+  {3 apb_pclk {}}
+}
+
+# power estimates for the IR analysis (mW), and the bumps that feed the grid (um)
+set macro_power_mw {fakeram7_2048x39 3.0 pvt_sensor 0.8}
+set bump_pitch 50.0
+set bump_size 16.0
