@@ -38,7 +38,7 @@ equivalence = cd "$$(realpath $(1))" && start=$$SECONDS && status=0 \
   && tail -5 eqcheck.out && echo "equivalence: exit $$status after $$((SECONDS - start)) s" && exit $$status
 
 # place and route: the command that runs one stage script of the layout flow
-PNR := laypnr -exit
+PNR := TOOL_HOOKS=$(CURDIR)/tools/hooks laypnr -exit
 
 # bench run in the simulator: $(1) file list, $(2) top, $(3) plusargs, $(4) log
 simulate = poppy sim -f $(1) --top $(2) --seed 1 $(3) > $(4) 2>&1
