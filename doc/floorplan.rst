@@ -7,11 +7,14 @@ the sensor and the front, ordering, merge and register logic. The floorplan of
 each level is derived by ``flow/floorplan.py`` from the synthesized netlist
 and the macro sizes, so the figures below follow the netlists and are printed
 again by every layout run. The figures given here are those of the current
-netlists, with the engine at 23,601 cells and the top at 30,849 cells.
+netlists, with the engine at 20,730 cells (five walkers) and the top at
+30,788 cells.
 
-You build both levels through detailed placement with ``make layout``. Each
-stage writes a database and a DEF under ``build/engine/layout/`` and
-``build/tmu/layout/``:
+You build both levels from the floorplan to the GDS with ``make layout``,
+which also writes the engine's views for the top, the pictures, the clock
+reports and the checks below. ``make layout-engine`` and ``make
+layout-tmu`` build one level. Each stage writes a database and a DEF under
+``build/engine/layout/`` and ``build/tmu/layout/``:
 
 .. list-table::
    :header-rows: 1
@@ -33,14 +36,56 @@ stage writes a database and a DEF under ``build/engine/layout/`` and
      - Scan chains stitched by location
    * - Detailed placement
      - ``5_detail``
-     - Repaired and legalized placement, its netlist and timing report
+     - A buffer at each port, repaired and legalized placement, its netlist
+       and timing report
+   * - Clock tree
+     - ``6_clock``
+     - Registers on LVT, the clock tree, setup repair behind it
+   * - Hold
+     - ``7_hold``
+     - Hold repair at the fast and slow corners together
+   * - Global route
+     - ``8_global_route``
+     - Global route, repair on its wires, second global route
+   * - Detailed route
+     - ``9_route``
+     - Detailed route and antenna check
+   * - Final
+     - ``final``
+     - Filler cells, the final database, DEF and netlist, extracted timing at
+       SS, TT and FF (``final_timing.rpt``)
+
+The GDS of each level is streamed from its final DEF in KLayout with the
+platform's layer map, and the cells stay instances of the platform's cell
+layouts (``build/engine/final.gds``, ``build/tmu/final.gds``). The platform
+has no layout of the SRAMs, and the sensor is a black box, so these stay empty
+cells. The top's GDS takes in the engine's. ``make layout-pictures`` draws
+each level after detailed placement and at the end
+(``build/tmu/layout/5_detail.png`` and ``final.png``, and the engine's), fine
+enough that the cells show, with a copy 700 pixels tall beside each
+(``5_detail_small.png``, ``final_small.png``) for the README.
+
+Every stage depends on a stamp that holds the SHA-256 of its inputs' content
+and of its settings, and the stamp is rewritten only when that changes. A
+stage therefore runs again when one of its inputs changes, and never for a new
+date alone. You restart from a changed stage by editing its script or settings
+and running ``make layout`` again. The settings of the first five stages are
+in ``flow/engine_settings.tcl`` and ``flow/tmu_settings.tcl``, and those of
+the later stages in ``flow/engine_route_settings.tcl`` and
+``flow/tmu_route_settings.tcl``. Note that ``make -q`` always reports work to
+do, because every stamp is checked on each run.
 
 A stage stops when a constraint matches no object, when an endpoint is not
 constrained, when a macro is unplaced, off the manufacturing grid, outside the
 core, overlapping another or turned the wrong way, and when a supply pin is not
-on its net or a supply net is not one connected grid. ``make
+on its net or a supply net is not one connected grid. The later stages also
+stop when the global route overflows the adjusted capacity of any gcell edge,
+when the router or its checker leaves a violation, on an antenna violation and
+on a wiring fault. ``make
 ci-floorplan-check`` then holds the placed levels to the targets of this
-document with ``scripts/check_floorplan.py``.
+document with ``scripts/check_floorplan.py``, and ``make layout-check-routed``
+holds the final DEFs to the same targets, with the scan chains traced through
+the buffers and inverters that repair adds.
 
 Engine
 ======
@@ -84,25 +129,26 @@ the outline as follows:
      - 205.20 um
    * - Cell area
      - Synthesized cells, from their LEF sizes
-     - 3,204.5 um2
+     - 2,835.7 um2
    * - Placed cell area
-     - Cells plus the scan swap (317.0 um2), 4% for placement repair and
+     - Cells plus the scan swap (285.3 um2), 4% for placement repair and
        the taps (88.6 um2)
-     - 3,750.7 um2
+     - 3,334.5 um2
    * - Core area
      - Placed cells and banks (5,617.9 um2) over 54% utilization
-     - 17,349 um2
+     - 16,578 um2
    * - Width
      - Core area over the height, in steps of eight sites
-     - 84.672 um
+     - 81.216 um
    * - Spine
      - Width less both bank columns
-     - 51.23 um
+     - 47.78 um
 
 Utilization is the area of the standard cells, taps included, and the banks
-over the core area after global placement. The placed engine reaches 53.9%
-(3,740.3 um2 of cells and 5,617.9 um2 of banks in 17,374.7 um2), against the
-target of 54% within two points that the check allows.
+over the core area after global placement. The placed engine reaches 53.7%
+(3,332.1 um2 of cells and 5,617.9 um2 of banks in 16,665.5 um2), against the
+target of 54% within two points that the check allows. The routed engine,
+with its clock tree and repairs, holds 3,423.3 um2 of cells (54.3%).
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +157,7 @@ target of 54% within two points that the check allows.
      - Position (um)
      - Orientation
    * - Banks of the east column
-     - x 67.920, y 0 and 121.152
+     - x 64.464, y 0 and 121.152
      - R0
    * - Banks of the west column
      - x 0.008, y 0 and 121.152
@@ -126,20 +172,23 @@ target of 54% within two points that the check allows.
 
 The banks are found by their master and placed in name order. Their origins
 lie on the M4 and M6 track grids, so that their pins sit on tracks. Rows are
-cut 2 um beside and 1 um above and below each bank, and taps stand every
-20 um along the rows. Signals and clocks route on M1 to M5, with M1 for pin
-access only.
+cut 2 um beside and 1 um above and below each bank, and taps stand every 20 um
+along the rows. Signals route on M2 to M5, with M1 for pin access only, and
+the clock tree routes on M4 and M5.
 
 Abstract
 --------
 
 The top sees the engine as ``build/engine/views/tmu_engine.lef`` and one
-Liberty view a corner (``tmu_engine_ss.lib``, ``_tt`` and ``_ff``). The LEF has
-the outline, the pins, obstructions over the whole engine on M1 to M5 and the
-supply pins on M6. The M4 obstruction stops 0.3 um short of the east edge in
-the pin gap, so that the top reaches the pins along M4. Each timing view is
-written in a session of its own corner, from the constraints without their
-driving cells and derates, because the top applies its own.
+Liberty view a corner (``tmu_engine_ss.lib``, ``_tt`` and ``_ff``), all made
+from the routed engine. The LEF has the outline, the pins, obstructions over
+the whole engine on M1 to M5 and the supply pins on M6. The M4 obstruction
+stops 0.3 um short of the east edge in the pin gap, so that the top reaches
+the pins along M4. Each timing view is written in a session of its own corner,
+from the extracted wires and the constraints without their driving cells and
+derates, because the top applies its own. The views carry the engine's clock
+tree as its insertion delay, 156 to 203 ps at SS for a rising edge, by the
+slew at its pin.
 
 Top
 ===
@@ -169,10 +218,10 @@ all four face the centre column.
      - 288.576 um
    * - Centre column
      - Width less two engines and two margins
-     - 109.15 um
+     - 116.06 um
    * - Utilization after global placement
      - Cells, taps and macros (engines included) over the core
-     - 66.3%
+     - 64.1%
 
 .. list-table::
    :header-rows: 1
@@ -181,13 +230,13 @@ all four face the centre column.
      - Position (um)
      - Orientation
    * - ``u_engine0``, ``u_engine1``
-     - North, x 5.040 and 198.864, y 222.336
+     - North, x 5.040 and 202.320, y 222.336
      - R0, MY
    * - ``u_engine2``, ``u_engine3``
-     - South, x 5.040 and 198.864, y 5.184
+     - South, x 5.040 and 202.320, y 5.184
      - R0, MY
    * - North and south head table (``fakeram7_2048x39``)
-     - x 99.744, y 222.336 and 43.584
+     - x 96.288, y 222.336 and 43.584
      - MY
    * - ``u_sensor`` (``pvt_sensor``)
      - x 137.28, y 211.2, centred on the die
@@ -218,10 +267,14 @@ Pins
      - M4, three tracks apart at the east channel
    * - ``post_*``
      - North
-     - M5, spread over the centre column
+     - M5, spread over the centre column clear of the M5 straps
    * - ``apb_*``, ``rst_n``, ``scan_*``
      - South
-     - M5, spread over the centre column
+     - M5, spread over the centre column clear of the M5 straps
+
+The M5 pins take only tracks whose pin edge stays 0.1 um from the VDD and VSS
+straps of M5, because the router cannot move either and a pin beside a strap
+breaks the spacing rule.
 
 Sensor keep-out
 ---------------
@@ -341,11 +394,8 @@ the longer ones. Each engine's tree starts at its pin in the port gap. Flops
 and clock buffers use LVT cells.
 
 Every flop and SRAM must see the clock within 595 ps of the ``clk`` port,
-with at most 100 ps of skew. The SRAM clock pins hang at most one buffer
-level above the flops' leaves, so they see the clock about 30 ps early at SS
-and less at FF, and delay cells on the SRAM inputs cover the rest of their
-hold. The top's own flops are delayed to match the insertion delay inside the
-engines. You hold the trees to this budget:
+with at most 100 ps of skew. The top's own flops are delayed to match the
+insertion delay inside the engines. You hold the trees to this budget:
 
 .. list-table::
    :header-rows: 1
@@ -364,9 +414,90 @@ engines. You hold the trees to this budget:
    * - Total
      - 100 ps
 
-The placed figures below are taken with ideal clocks. The tree builder must
-be bounded to the tree spread of this table, because it otherwise spends
-skew on timing.
+The tree builder is bounded to 25 ps of skew at both levels, because it
+otherwise spends skew on timing. Every register is moved to its LVT cell
+ahead of the tree, and the later repairs are barred from the other flavours of
+the registers. The trees use LVT buffers from ``BUFx4`` to ``BUFx16f``, and
+their wires are estimated on M5.
+
+Engine tree
+-----------
+
+The engine's tree starts at its ``clk`` pin in the port gap and routes on M4
+and M5. It has 108 buffers in three levels. The SRAM clock pins hang at the
+level of the flops' leaves, each on a ``BUFx12`` leaf of its own that the
+tree builder balances with the flops. An SRAM clock pin (25 fF) loads a net
+like 40 flops. Hung on the net above a leaf, a bank slowed the other leaves of
+that net by up to 40 ps, and on a flops' leaf it came 20 to 30 ps late. The
+banks therefore see the clock with their flops, and delay cells on the bank
+inputs cover the whole 50 ps of their hold.
+
+Top tree
+--------
+
+The root buffer (``BUFx16f``) is placed at (128.0, 216.3) and legalized about
+4 um west of the sensor halo, at the mouth of the west channel. From it the
+trunk goes north and south round the halo to a buffer in each half of the
+centre column (at y 318 and 151 in the current layout). Each of these branches
+east and west to a buffer beside each engine's clock pin (y 326 and 109) and
+into the tree of the top's flops and head tables. The tree builder reads each
+engine's insertion delay from its timing view and delays the top's flops and
+head tables to match it. ``apb_pclk`` has a tree of its own.
+
+Clock figures
+-------------
+
+``make layout-clocks`` reports the clock of every flop and SRAM of the routed
+levels at each corner with ``scripts/clock_report.tcl``, on extracted wires.
+A pin's arrival is the middle of its early and late arrival, the skew is the
+spread of these over all pins, and the insertion is the latest late arrival.
+At the top, each engine pin stands for the engine's own flops and banks at the
+latencies of the engine's own report. The report fails on an insertion over
+595 ps, a skew over 100 ps, a pin without a clock and a missing engine report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and corner
+     - Insertion
+     - Flops, middle
+     - SRAMs, middle
+     - Engines' sinks, middle
+     - Skew
+   * - Engine, SS
+     - 181.9 ps
+     - 155.9 to 168.2 ps
+     - 164.0 to 167.8 ps
+     -
+     - 12.3 ps
+   * - Engine, FF
+     - 109.6 ps
+     - 88.8 to 101.6 ps
+     - 95.9 to 101.1 ps
+     -
+     - 12.9 ps
+   * - Top with the engines, SS
+     - 386.9 ps
+     - 330.7 to 349.4 ps
+     - 345.0 to 346.4 ps
+     - 341.7 to 361.1 ps
+     - 30.5 ps
+   * - Top with the engines, TT
+     - 286.9 ps
+     - 245.9 to 259.0 ps
+     - 253.9 to 256.8 ps
+     - 248.7 to 267.9 ps
+     - 22.0 ps
+   * - Top with the engines, FF
+     - 232.6 ps
+     - 199.1 to 209.6 ps
+     - 203.4 to 207.2 ps
+     - 197.5 to 217.3 ps
+     - 19.8 ps
+
+The SRAMs are not ahead of their flops, so that share of the budget is
+unused. ``apb_pclk`` reaches its 85 sinks with 151 ps of insertion and 3 ps
+of skew at SS.
 
 Scan
 ====
@@ -378,7 +509,8 @@ synchronizer keep their cells and stay out of the chains. The scan flops have
 only an inverted output, so every chain inverts at each stage. After global
 placement the flops of each clock are ordered in a serpentine over bands of
 5 um and cut into chains of even length. A chain never ends on the first
-stage of a synchronizer.
+stage of a synchronizer. Hold and setup repair later put buffers, delay cells
+and inverter pairs into some links, which leave the chains whole.
 
 .. list-table::
    :header-rows: 1
@@ -390,59 +522,78 @@ stage of a synchronizer.
    * - Engine 0, 1
      - ``clk``
      - South and north halves of the engine
-     - 2,174 each
+     - 1,957 each
    * - Top 0
      - ``clk``
      - Top flops, chains 0 and 1 of ``u_engine0``, chain 0 of ``u_engine2``
-     - 8,361
+     - 7,783
    * - Top 1
      - ``clk``
      - Top flops, chains 0 and 1 of ``u_engine1``, chain 1 of ``u_engine2``
-     - 8,361
+     - 7,783
    * - Top 2
      - ``clk``
      - Top flops, chains 0 and 1 of ``u_engine3``
-     - 8,362
+     - 7,782
    * - Top 3
      - ``apb_pclk``
      - APB-domain flops
      - 80
 
-Placed results
-==============
+Results
+=======
 
-Timing is taken at SS with 5% on-chip variation, the SRAM views derated by a
-further 10%, the specified uncertainty (32 ps of setup on ``clk``, 150 ps on
-``apb_pclk``, 8 ps of hold) and ideal clocks. The top reads the engines
-through their placed timing views, so paths inside the engines are not part
-of its figures.
+Timing is taken at SS, TT and FF with 5% on-chip variation, the SRAM views
+derated by a further 10% and the specified uncertainty (32 ps of setup on
+``clk``, 150 ps on ``apb_pclk``, 8 ps of hold). After the tree the flow
+repairs setup with a margin of 10 ps and hold with a margin of 15 ps, at the
+slow and fast corners together. The top reads the engines through their
+routed timing views, so paths inside the engines are not part of its figures.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Worst setup slack
-     - Total negative slack
+     - Stage
+     - Worst setup slack, SS
+     - Worst hold slack, FF
+     - Cell area
      - Utilization
-     - Worst path
    * - Engine
-     - +108.2 ps
-     - 0
-     - 53.9%
-     - Free-map look-ahead search, ``u_free_map.candidate`` to itself
+     - Detailed placement, ideal clocks
+     - +101.7 ps
+     -
+     - 3,332.1 um2
+     - 53.7%
+   * - Engine
+     - Final, extracted
+     - +51.8 ps
+     - +13.5 ps
+     - 3,423.3 um2
+     - 54.3%
    * - Top
-     - +43.1 ps
-     - 0
-     - 66.3%
-     - ``post_data`` input to the post input register, 170 um from its pin
+     - Detailed placement, ideal clocks
+     - +10.4 ps
+     -
+     - 6,385.1 um2
+     - 64.1%
+   * - Top
+     - Final, extracted
+     - +74.3 ps
+     - +12.2 ps
+     - 6,596.4 um2
+     - 64.2%
 
-At the top, the next paths run from the dispatch registers to the far
-engines (``u_head.req_key`` to ``u_engine2``, +45.7 ps), with about 280 um of
-wire in one cycle, because the placer keeps the dispatch registers near the
-head tables.
+Cell area counts the standard cells and taps, not the fillers. Hold repair
+adds about 1,550 delay cells and buffers to the engine and 2,450 to the top.
+Nine in ten of them lie on the scan links, where a flop's output reaches the
+next flop's scan input through a short wire, and 46 on the bank inputs. The sign-off timing of the routed engine
+gives +60.6 ps of setup slack at SS and +13.2 ps of hold slack at FF, with
+161 ps of clock latency, 13.3 ps of skew and 28.8 ps of clock slew.
 
-A global route of the placed engine has no overflow, with at most 28% of the
-M4 tracks in use, and its tightest area lies in the spine at the height of
-the pin gap. A global route of the placed top has no overflow either, with
-at most 12% of the M3 tracks in use. Its tightest area lies at the
-south-west corner of the sensor halo, where wires turn round the keep-out.
+The global route of the engine uses 24% of the tracks of M2 to M5 and that of
+the top 7% of M2 to M7, both with 10% of each layer held back for the detailed
+router and no overflow. The engine's tightest area lies in the spine at the
+height of the pin gap, and the top's over the south head table. Both levels
+route in detail without a violation and have no antenna violation. Filler
+cells close every row, and the taps stay.

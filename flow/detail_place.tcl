@@ -12,7 +12,8 @@ source $::env(FLOW_DIR)/timing.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 check_endpoints
 
-# repair slew, load and fanout, then legalize
+# a buffer at each port, then repair slew, load and fanout, and legalize
+buffer_ports -buffer_cell $port_buffer
 estimate_parasitics -placement
 repair_design
 detailed_placement

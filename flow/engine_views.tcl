@@ -1,4 +1,4 @@
-# Engine abstract and timing view of one corner
+# Engine timing view of one corner
 
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/checks.tcl
@@ -6,35 +6,31 @@ source $::env(SETTINGS)
 set_thread_count 4
 
 read_timing
-read_db $::env(LAYOUT_DIR)/5_detail.odb
+read_db $::env(LAYOUT_DIR)/final.odb
 
 # The view is written without set_driving_cell, because the model would
-# otherwise count the clock port's driver into every arc.
+# otherwise count the clock port's driver into every arc, and without the
+# derates, which the level above applies to the view.
 set views $::env(VIEWS_DIR)
-set sdc $views/tmu_engine_views.sdc
+set sdc $views/tmu_engine_views_[string tolower $corner].sdc
 set input [open $::env(SDC)]
 set output [open $sdc w]
 foreach line [split [read $input] "\n"] {
-  if {![regexp {^\s*set_driving_cell\b} $line]} {
+  if {![regexp {^\s*(set_driving_cell|set_timing_derate)\s} $line]} {
     puts $output $line
   }
 }
 close $input
 close $output
-read_constraints $sdc
 
-# wire values only, the level above applies its own derates
+# routed wires and the built tree
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-set_routing_layers -signal $signal_layers -clock $clock_layers
-estimate_parasitics -placement
+set spef $views/tmu_engine_[string tolower $corner].spef
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+read_built_constraints $sdc
 
 set view $views/tmu_engine_[string tolower $corner].lib
 write_timing_model -library_name tmu_engine_$corner $view
 puts "views: wrote $view"
-
-# the abstract is the same at every corner
-if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/tmu_engine_raw.lef
-  puts "views: wrote $views/tmu_engine_raw.lef"
-}

@@ -37,6 +37,14 @@ SENSOR_HALO = 5.0
 BUMP_PITCH = 50.0
 BUMP_PAD = 16.0
 
+# M5 supply straps of the top grid (flow/tmu_pdn.tcl): a VDD and a VSS strap
+# from each offset, every pitch, which the M5 pins on the north and south edges keep clear of
+STRAP_OFFSET = 0.3
+STRAP_WIDTH = 0.12
+STRAP_SPACING = 0.072
+STRAP_PITCH = 5.4
+STRAP_CLEARANCE = 0.1
+
 # top pin sides by port prefix
 SIDES = [("hdr_", "west"), ("clk", "west"), ("post_", "north"), ("res_", "east"),
          ("apb_", "south"), ("rst_n", "south"), ("scan_", "south")]
@@ -154,6 +162,25 @@ def spread(count, low, high, grid, offset):
     if len(set(places)) != count:
         fail(f"{count} pins do not fit between {low} and {high}")
     return places
+
+
+def clear_of_straps(count, low, high, grid, offset):
+    # centres on the track grid over [low, high], spread evenly among the tracks clear of the M5 straps
+    span = 2 * STRAP_WIDTH + STRAP_SPACING
+    reach = STRAP_CLEARANCE + PIN_WIDTH / 2
+    tracks = []
+    track = offset + math.ceil((low - offset) / grid) * grid
+    while track <= high:
+        phase = (track - STRAP_OFFSET) % STRAP_PITCH
+        if -reach < phase < span + reach or phase > STRAP_PITCH - reach:
+            track += grid
+            continue
+        tracks.append(um(track))
+        track += grid
+    if len(tracks) < count:
+        fail(f"{count} pins do not fit between {low} and {high} clear of the straps")
+    step = len(tracks) / count
+    return [tracks[int(step * (i + 0.5))] for i in range(count)]
 
 
 def plan_engine(args):
@@ -326,7 +353,7 @@ def plan_tmu(args):
     # posts on the north edge and the APB and test ports on the south edge, over the centre column
     for side, edge_y in (("north", um(height)), ("south", 0.0)):
         bits = by_side[side]
-        for bit, x in zip(bits, spread(len(bits), column_low, column_high, 2 * M5_PITCH, M5_OFFSET)):
+        for bit, x in zip(bits, clear_of_straps(len(bits), column_low, column_high, 2 * M5_PITCH, M5_OFFSET)):
             pins.append(pin(bit, "M5", x, edge_y, side))
 
     # bumps: VDD and VSS alternate on a 50 um array, VDDS takes the one over the sensor

@@ -18,27 +18,10 @@ report_worst_slack -max
 report_tns
 
 # record the utilization of cells and macros over the core
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-set dbu [$block getDbUnitsPerMicron]
-set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-set utilization [expr {($cell_area + $macro_area) / $core_area}]
-puts [format "utilization: cells %.1f um2, macros %.1f um2, core %.1f um2, %.1f%%" \
-  $cell_area $macro_area $core_area [expr {100 * $utilization}]]
+set areas [area_summary utilization]
 set handle [open $::env(LAYOUT_DIR)/3_place.utilization w]
 puts $handle [format "cells_um2 %.2f\nmacros_um2 %.2f\ncore_um2 %.2f\nutilization %.4f" \
-  $cell_area $macro_area $core_area $utilization]
+  [dict get $areas cells] [dict get $areas macros] [dict get $areas core] [dict get $areas utilization]]
 close $handle
 
 check_macros $macro_orients

@@ -23,5 +23,5 @@ tee -file $report -append { report_design_area }
 tee -file $report -append -quiet { report_checks -path_delay max -group_path_count 12 -endpoint_path_count 1 -sort_by_slack -fields {slew capacitance fanout} -digits 1 -format full_clock }
 tee -file $report -append -quiet { report_checks -path_delay min -group_path_count 3 -sort_by_slack -digits 1 }
 tee -file $report -append -quiet { report_check_types -max_slew -max_capacitance -max_fanout -violators }
-report_failing_paths -format tsv -slack_max 0 -max_count 200 -file $::env(LAYOUT_DIR)/5_detail_failing.tsv
+write_failing_ends $::env(LAYOUT_DIR)/5_detail_failing.rpt
 puts "report: $report"

@@ -4,7 +4,7 @@ set design tmu
 
 # floorplan
 set signal_layers M2-M7
-set clock_layers M2-M7
+set clock_layers M4-M7
 set macro_orients {fakeram7_2048x39 {MY} pvt_sensor {R0} tmu_engine {R0 MY}}
 set macro_halo {2.0 1.0}
 set sensor_halo 5.0
@@ -13,6 +13,7 @@ set supply_nets {VDD VSS VDDS}
 
 # placement
 set place_density 0.45
+set port_buffer BUFx2_ASAP7_75t_R
 
 # scan: chains 0 to 2 on clk thread the engines' chains, chain 3 on apb_pclk
 set scan_band 5.0

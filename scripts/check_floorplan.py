@@ -383,7 +383,7 @@ def check_chains(design, settings, level, engine_chains):
         steps = 0
         while net is not None and steps < 100000:
             steps += 1
-            # the next chain pin on this net, or behind buffers that repair put on it
+            # the next chain pin on this net, or behind the buffers and inverters that repair put on it
             reached = []
             ended = False
             frontier = [net]
@@ -400,7 +400,7 @@ def check_chains(design, settings, level, engine_chains):
                         reached.append((inst, pin))
                     elif pin.startswith("scan_in[") and components.get(inst, {}).get("master") == "tmu_engine":
                         reached.append((inst, pin))
-                    elif pin == "A" and re.match(r"^(BUF|HB)", components.get(inst, {}).get("master", "")):
+                    elif pin == "A" and re.match(r"^(BUF|HB|INV)", components.get(inst, {}).get("master", "")):
                         frontier.append(pin_nets.get((inst, "Y")))
             if ended and not reached:
                 break

@@ -1,0 +1,16 @@
+# Top settings from the clock tree on
+
+# clock tree on LVT from a root just west of the sensor halo, at the mouth of the west channel (um)
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_root {clk 128.0 216.3}
+set clock_other_ports {apb_pclk}
+set clock_max_skew 25
+set clock_tree_options {}
+set register_bars {SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}
+set setup_margin 10
+
+# hold and routing
+set hold_margin 15
+set route_adjustment 0.10
+set filler_cells {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}

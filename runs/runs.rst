@@ -1,0 +1,165 @@
+Layout runs
+###########
+
+Each row is a layout run that decided something, named by the record that
+tells its cause and fix. WNS is the worst setup slack at SS and hold WNS the
+worst hold slack at FF, both on extracted wires of the final stage unless
+the stage is named. Overflow counts the tracks over the adjusted capacity in
+the last global route, and DRC the violations that the detailed router left.
+Cell area counts the standard cells and taps of the routed level, without the
+fillers, and utilization adds the macros over the core. A dash marks a figure
+that the run did not record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area
+     - Utilization
+   * - *Engine, first route*
+     - engine
+     - detailed route, fill failed
+     - +45.8 ps (global route)
+     - 0
+     - +7.5 ps (global route)
+     - 10
+     - 0
+     - —
+     - —
+   * - *Engine, SRAM clock pins*, above the leaf
+     - engine
+     - GDS
+     - +74.2 ps
+     - 0
+     - +10.1 ps
+     - —
+     - 0
+     - 3,373 um2
+     - 54%
+   * - *Engine, SRAM clock pins*, on the leaf net
+     - engine
+     - GDS
+     - +65.9 ps
+     - 0
+     - +9.9 ps
+     - —
+     - 0
+     - —
+     - —
+   * - *Engine, SRAM clock pins*, own BUFx4
+     - engine
+     - GDS
+     - +61.9 ps
+     - 0
+     - +10.7 ps
+     - —
+     - 0
+     - —
+     - —
+   * - *Engine, sign-off timing between layouts*, run 1
+     - engine
+     - GDS
+     - +53.5 ps (sign-off +62.4 ps)
+     - 0
+     - +10.0 ps (sign-off +8.1 ps)
+     - 0
+     - 0
+     - —
+     - —
+   * - *Engine, sign-off timing between layouts*, run 2
+     - engine
+     - GDS
+     - +38.8 ps (sign-off +57.8 ps)
+     - 0
+     - +10.8 ps (sign-off +10.5 ps)
+     - 0
+     - 0
+     - —
+     - —
+   * - *Engine, sign-off timing between layouts*, run 3
+     - engine
+     - GDS
+     - +39.8 ps (sign-off +55.7 ps)
+     - 0
+     - +7.9 ps (sign-off +7.7 ps)
+     - 0
+     - 0
+     - —
+     - —
+   * - *Global route adjustment*, engine at 15%
+     - engine
+     - GDS
+     - +67.6 ps
+     - 0
+     - +12.9 ps
+     - 1
+     - 0
+     - 3,433.0 um2
+     - 54.3%
+   * - *Global route adjustment*, engine at 25%
+     - engine
+     - global route, stopped
+     - —
+     - —
+     - —
+     - 3
+     - —
+     - —
+     - —
+   * - *Engine to GDS*
+     - engine
+     - GDS
+     - +51.8 ps (sign-off +60.6 ps)
+     - 0
+     - +13.5 ps (sign-off +13.2 ps)
+     - 0
+     - 0
+     - 3,423.3 um2
+     - 54.3%
+   * - *Top, first route*
+     - tmu
+     - global route, detailed route failed
+     - +67.2 ps (global route)
+     - 0
+     - +6.4 ps (global route)
+     - 0
+     - 7
+     - —
+     - 64.1% (placed)
+   * - *Top, first route*, second route
+     - tmu
+     - GDS
+     - +94.2 ps
+     - 0
+     - +7.1 ps
+     - 0
+     - 0
+     - —
+     - —
+   * - *Global route adjustment*, top at 15%
+     - tmu
+     - global route, stopped
+     - —
+     - —
+     - —
+     - 1
+     - —
+     - —
+     - —
+   * - *Top to GDS*
+     - tmu
+     - GDS
+     - +74.3 ps
+     - 0
+     - +12.2 ps
+     - 0
+     - 0
+     - 6,596.4 um2
+     - 64.2%
