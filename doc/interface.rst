@@ -270,7 +270,7 @@ Rates and latency
    * - Requests spread over many bins, hits within two entries
      - One request every two cycles or better
    * - All requests on one context (one bin)
-     - About one request every nine cycles, because one bin is serialized
+     - About one request every ten cycles, because one bin is serialized
 
 A ready output can be low for a while in normal operation, when a window,
 walker or result slot is full, or while new walks are paused.

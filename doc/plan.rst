@@ -331,7 +331,7 @@ A request costs one read cycle and about half a write cycle, so requests
 spread over many bins sustain about 0.63 requests a cycle. With every write
 in one SRAM, the port sustains one request every two cycles. Traffic on a
 single context, which is a single bin, is serialized by the arrival-order
-rule and resolves one head hit about every nine cycles.
+rule and resolves one head hit about every ten cycles.
 
 Match engine
 ============

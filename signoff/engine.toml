@@ -17,6 +17,16 @@ sdc = ["constraints/engine_shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
+# Models of the top's macros for the bench, which tests the engine where it stands
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "pvt_sensor"
+lef = "views/pvt_sensor/pvt_sensor.lef"
+lib = { slow = "views/pvt_sensor/pvt_sensor_ss.lib", typical = "views/pvt_sensor/pvt_sensor_tt.lib", fast = "views/pvt_sensor/pvt_sensor_ff.lib" }
+model = ["tb/pvt_sensor_model.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

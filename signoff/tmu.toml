@@ -1,4 +1,4 @@
-include = "signoff/tmu.limits.toml"
+include = ["signoff/tmu.limits.toml", "signoff/tmu_power.toml"]
 design = "design.json"
 patience = 3
 
@@ -56,3 +56,8 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.32]
 output_ns = [0.0, 0.32]
+
+# The committed feed points are the floorplan's
+[[rebuilt]]
+committed = "signoff/tmu_power.toml"
+built = "build/tmu/layout/power_sources.toml"
