@@ -7,12 +7,13 @@ SHELL := /bin/bash
 
 BUILD := build
 
-.PHONY: all synth-engine synth-tmu model sim equiv-engine early-engine early-tmu ci ci-bench ci-early-tmu signoff FORCE
+.PHONY: all synth-engine synth-tmu model model-test sim equiv-engine early-engine early-tmu ci ci-bench ci-early-tmu signoff FORCE
 
 all: synth-engine synth-tmu
 
 include tools/tools.mk
 -include flow/layout.mk
+-include scripts/checks.mk
 
 # Read the source list of a level from its design file, and stop when it has none.
 design_files = $(or $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)),\
@@ -125,14 +126,18 @@ early-tmu: $(TMU_PLACED)
 # CI sequence, in order. The layout flow gives ci-place-engine (the engine through placement)
 # and ci-floorplan-check (both levels against the floorplan and scan targets). CI places only
 # the engine, so the top's early run takes its synthesized netlist.
-CI_STEPS ?= ci-bench synth-engine ci-place-engine equiv-engine early-engine synth-tmu ci-early-tmu ci-floorplan-check
+CI_STEPS ?= ci-bench model-test synth-engine ci-place-engine equiv-engine early-engine synth-tmu ci-early-tmu ci-floorplan-check
 
 ci:
 	@for step in $(CI_STEPS); do echo "ci: $$step"; $(MAKE) --no-print-directory $$step; done
 
 ci-bench:
-	signoff run signoff/engine.toml --only lock,design,bench
-	signoff run signoff/tmu.toml --only lock,design,bench
+	signoff run signoff/engine.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/engine-ci
+	signoff run signoff/tmu.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/tmu-ci
+
+# reference model tests
+model-test:
+	python3 -m pytest -q model
 
 ci-early-tmu: $(TMU_SYNTH)/synth.v
 	signoff run signoff/tmu.toml --early $<
@@ -140,9 +145,14 @@ ci-early-tmu: $(TMU_SYNTH)/synth.v
 # whole sign-off, the engine first, after every level is rebuilt to its layout
 SIGNOFF_BUILDS ?= synth-engine synth-tmu layout
 
+OWN_CHECKS ?= check-flat-timing check-scan-flush check-xprop check-slvt check-halo layout-clocks layout-check
+
 signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_BUILDS)
 	signoff run signoff/engine.toml
 	signoff run signoff/tmu.toml
+	@failed=0; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; failed=1; }; \
+	done; exit $$failed
 
 FORCE:

@@ -55,7 +55,8 @@ their ``+test=`` argument.
      - Medium
      - Reads go first. A cycle writes when no read is eligible, when two
        waiting words fall in different SRAMs, or when four words wait.
-     - ``workload``
+     - ``workload`` (the rate; paired write cycles are not visible at the
+       ports and are not printed)
    * - 6
      - With bank ``e[9:8]``, the first 256 entries all fall in bank 0.
      - Medium
@@ -112,15 +113,18 @@ their ``+test=`` argument.
      - Clocking SRAMs 50 ps early at SS leaves little hold margin at FF and
        spends half the skew budget.
      - Medium
-     - At most one buffer level early, delay cells for the rest of the hold,
-       a written skew budget.
-     - Clock-tree runs (not yet run)
+     - A written skew budget and delay cells for the hold. Hanging the SRAMs
+       one level early clocked them up to 120 ps ahead of their flops in the
+       routed engine, so each SRAM gets a leaf buffer of its own and is
+       balanced with its flops.
+     - Runs *Engine, SRAM clock pins* and *Clock report of both levels*,
+       hold at FF in sign-off
    * - 15
      - The sensor and its halo fill the die center, so the clock root and
        trunk cannot be there.
      - Medium
      - Root placed outside the halo, trunk routed round it.
-     - Top floorplan, clock-tree runs (not yet run)
+     - Top floorplan, run *Clock report of both levels*, the halo check
    * - 16
      - Result slots freed at write-back let twelve results meet six places
        under back-pressure, and results are lost.

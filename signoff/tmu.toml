@@ -61,3 +61,52 @@ output_ns = [0.0, 0.32]
 [[rebuilt]]
 committed = "signoff/tmu_power.toml"
 built = "build/tmu/layout/power_sources.toml"
+
+# Reserved bits of the interface
+[[allow]]
+what = "constant_output"
+names = ["res_data[14]", "res_data[15]"]
+reason = "reserved result bits, driven 0 as the interface states"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[7]", "apb_pwdata[14]", "apb_pwdata[15]",
+  "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]",
+  "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]",
+  "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]",
+  "apb_pwdata[31]", "hdr_data[116]", "hdr_data[117]", "hdr_data[118]", "hdr_data[119]",
+  "hdr_data[120]", "hdr_data[121]", "hdr_data[122]", "hdr_data[123]", "hdr_data[124]",
+  "hdr_data[125]", "hdr_data[126]", "hdr_data[127]", "post_data[118]", "post_data[119]",
+  "post_data[120]", "post_data[121]", "post_data[122]", "post_data[123]", "post_data[124]",
+  "post_data[125]", "post_data[126]", "post_data[127]"]
+reason = "byte-address bits below a word, write-data bits of no register field, and the reserved request bits, which the interface says are ignored"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge", "u_regs.request", "u_sensor.alarm"]
+reason = "register handshake between the APB and core clocks, and the sensor's asynchronous alarm, each through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.clear_stage", "u_core_reset_apb.clear_stage"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through its synchronizers in both domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+to = ["u_apb_reset.clear_stage"]
+modes = ["func"]
+reason = "APB reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_index", "u_regs.hold_wdata", "u_regs.hold_write"]
+reason = "address, write flag and data of a core-register access, held from the request until the acknowledge and read only under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata", "u_regs.core_refused"]
+reason = "the core's answer, held from the acknowledge until the request falls and captured only under the synchronized acknowledge"
