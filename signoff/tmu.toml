@@ -34,10 +34,10 @@ gds = "build/engine/final.gds"
 lib = { slow = "build/engine/views/tmu_engine_ss.lib", typical = "build/engine/views/tmu_engine_tt.lib", fast = "build/engine/views/tmu_engine_ff.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_engine*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the stitching also rewires the engines' scan inputs, which act only in shift and are covered by the scan flush simulation"
 
 # Scan ports in functional mode, where the enable is held at 0
 [[timing.port]]
