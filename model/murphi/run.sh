@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# Protocol model runs
+set -euo pipefail
+
+build=${1:-build/model}
+models=$(cd "$(dirname "${BASH_SOURCE[0]}")" && pwd)
+failed=0
+
+if ! command -v rumur > /dev/null; then
+  echo "run.sh: rumur is not installed (Debian package rumur)" >&2
+  exit 1
+fi
+mkdir -p "$build"
+
+# Generate, compile and run one verifier at four threads
+check() {
+  local name=$1
+  local source=$2
+  local deadlock=$3
+
+  echo "$name: generating the verifier"
+  rumur --quiet --threads 4 --deadlock-detection "$deadlock" --pack-state off \
+    --output "$build/$name.c" "$source"
+
+  echo "$name: compiling"
+  cc -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread
+
+  echo "$name: checking, log in $build/$name.log"
+  local start=$SECONDS
+  if "$build/$name" > "$build/$name.log" 2>&1 && grep -q "No error found" "$build/$name.log"; then
+    echo "$name: passed, $(grep -E -o '[0-9]+ states' "$build/$name.log" | tail -1) in $((SECONDS - start)) s"
+  else
+    echo "$name: FAILED after $((SECONDS - start)) s"
+    grep -A2 "trace for the error" "$build/$name.log" | grep -E "[[:alnum:]]" | grep -v "trace for the error" || true
+    grep -E "not hit|error\(s\) found" "$build/$name.log" || true
+    failed=1
+  fi
+}
+
+# Lists model, once with contexts and any-source, once with both wildcards
+cp "$models/tmu_lists.m" "$build/tmu_lists_contexts.m"
+sed -e 's/^  CONTEXTS: 2;$/  CONTEXTS: 1;/' -e 's/^  TAGS: 1;$/  TAGS: 2;/' \
+  "$models/tmu_lists.m" > "$build/tmu_lists_tags.m"
+if ! grep -q '^  CONTEXTS: 1;$' "$build/tmu_lists_tags.m" || ! grep -q '^  TAGS: 2;$' "$build/tmu_lists_tags.m"; then
+  echo "run.sh: cannot set the key sizes of the lists model" >&2
+  exit 1
+fi
+check tmu_lists_contexts "$build/tmu_lists_contexts.m" stuck
+check tmu_lists_tags "$build/tmu_lists_tags.m" stuck
+
+# Pipeline model
+check tmu_pipeline "$models/tmu_pipeline.m" off
+
+if [ "$failed" -ne 0 ]; then
+  echo "protocol models: FAILED"
+  exit 1
+fi
+echo "protocol models: passed"
