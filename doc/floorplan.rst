@@ -304,7 +304,10 @@ Engine grid
      - Rails of 0.018 um along the rows
    * - M5
      - VDD and VSS straps of 0.12 um, a pair every 5.4 um, also over the
-       banks, where vias drop onto the banks' M4 supply pins
+       banks, where vias drop onto the banks' M4 supply pins. Vias within
+       50 nm of a bank's signal pins are left out, because a via there ends
+       25 nm from the wire on the pin and breaks the M4 end-of-line
+       spacing of 40 nm.
    * - M6
      - VDD and VSS straps of 0.288 um, a pair every 5.4 um, which are the
        engine's supply pins
@@ -349,8 +352,12 @@ bump pad drop through two M8 straps and six M7 straps onto three M6 straps
 over the upper half of the sensor, which meet the sensor's M5 ``VDDS`` pin.
 Three M6 straps of ``VSS`` cross the lower half and the sensor's M5 ``VSS``
 pin, and run 6 um past the keep-out on both sides onto the core's M5 ``VSS``
-straps, which join the sensor's ground to the core ground. The floorplan
-stage checks that these bridges meet no core M6 strap.
+straps, which join the sensor's ground to the core ground. These bridges
+alone left 3.1% of drop on ``VSS`` at the sensor, so the core's ``VSS`` M8
+strap at the height of the sensor's lower half is closed across the
+keep-out, with vias onto the ``VSS`` M7 and M9 straps beside it, and ten
+``VSS`` M7 straps join it to the bridges. The floorplan stage checks that
+these shapes meet no ``VDD`` or ``VDDS`` strap.
 
 IR drop
 -------

@@ -21,3 +21,57 @@ add_pdn_connect -grid banks -layers {M4 M5}
 
 pdngen
 keep_supply_pins M6
+
+# Drop the bank vias within 50 nm of a bank's signal pins. On the mirrored
+# column an M5 strap crosses the pin edge, and the M4 of its via would end
+# 25 nm from the pin on the same track, against the 40 nm end spacing.
+set block [ord::get_db_block]
+set clearance [expr {round(0.05 * [$block getDbUnitsPerMicron])}]
+set pin_bands {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+    continue
+  }
+  set band {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set rect [$iterm getBBox]
+    if {![llength $band]} {
+      set band [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    } else {
+      lassign $band x1 y1 x2 y2
+      set band [list [expr {min($x1, [$rect xMin])}] [expr {min($y1, [$rect yMin])}] \
+        [expr {max($x2, [$rect xMax])}] [expr {max($y2, [$rect yMax])}]]
+    }
+  }
+  lappend pin_bands $band
+}
+set dropped 0
+foreach name {VDD VSS} {
+  foreach wire [[$block findNet $name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      if {[[$via getBottomLayer] getName] ne "M4"} {
+        continue
+      }
+      foreach band $pin_bands {
+        lassign $band x1 y1 x2 y2
+        if {[$box xMin] < $x2 + $clearance && [$box xMax] > $x1 - $clearance \
+            && [$box yMin] < $y2 && [$box yMax] > $y1} {
+          odb::dbSBox_destroy $box
+          incr dropped
+          break
+        }
+      }
+    }
+  }
+}
+puts "engine grid: $dropped bank vias dropped beside the pin edges"

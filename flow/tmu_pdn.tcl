@@ -132,8 +132,67 @@ foreach offset {1.0 2.2 3.4} {
   }
 }
 
-# M7, M8 and M9 straps of VDDS up to the bump pad over the sensor
+# Carry the sensor's ground up to the core's VSS mesh. The bridges reach the
+# core grid only through its narrow M5 straps, which dropped 3% of VSS at the
+# sensor, so the core's VSS M8 strap across the lower half is closed over the
+# keep-out and M7 straps join it to the bridges.
 set m7_width [expr {round(0.544 * $um)}]
+set core_m8 [supply_rects VSS M8]
+set m8_join {}
+foreach west $core_m8 {
+  lassign $west wx1 wy1 wx2 wy2
+  if {$wx2 > $kx1 || $wy1 < $ky1 || $wy2 > $cy - $um / 2} {
+    continue
+  }
+  set east_piece {}
+  foreach east $core_m8 {
+    lassign $east ex1 ey1 ex2 ey2
+    if {$ey1 == $wy1 && $ey2 == $wy2 && $ex1 >= $kx2 && (![llength $east_piece] || $ex1 < [lindex $east_piece 0])} {
+      set east_piece $east
+    }
+  }
+  if {![llength $east_piece]} {
+    continue
+  }
+  set gap [list [expr {$wx2 - $um}] $wy1 [expr {[lindex $east_piece 0] + $um}] $wy2]
+  if {![llength $m8_join] || [lindex $gap 0] > [lindex $m8_join 0]} {
+    set m8_join $gap
+  }
+}
+if {![llength $m8_join]} {
+  stage_fail "no core VSS M8 strap crosses the lower half of the sensor keep-out"
+}
+foreach other [concat [supply_rects VDD M8] [supply_rects VDDS M8]] {
+  if {[overlaps $m8_join $other 100]} {
+    stage_fail "the sensor's VSS M8 join at [expr {double([lindex $m8_join 1] + [lindex $m8_join 3]) / 2 / $um}] meets another M8 strap"
+  }
+}
+supply_rect $vss M8 $m8_join
+# Add vias to the core's straps only 1 um clear of the old strap ends, which carry their own.
+lassign $m8_join jx1 jy1 jx2 jy2
+set m8_inner [list [expr {$jx1 + 2 * $um}] $jy1 [expr {$jx2 - 2 * $um}] $jy2]
+set join_vias 0
+foreach upper [supply_rects VSS M9] {
+  incr join_vias [supply_vias $vss VIA89 $m8_inner $upper 114 60]
+}
+foreach lower [supply_rects VSS M7] {
+  incr join_vias [supply_vias $vss VIA78 $lower $m8_inner 78 40]
+}
+
+# M7 straps of VSS over the lower half, from the M8 join to the bridges
+set vss_m7 0
+for {set x [expr {$sx1 + $um}]} {$x + $m7_width <= $sx2 - $um} {incr x [expr {round(1.25 * $um)}]} {
+  set strap [list $x [lindex $m8_join 1] [expr {$x + $m7_width}] [expr {$cy - $um / 2}]]
+  supply_rect $vss M7 $strap
+  incr vss_m7
+  foreach lower [dict get $m6 VSS] {
+    supply_vias $vss VIA67 $lower $strap 78 40
+  }
+  supply_vias $vss VIA78 $strap $m8_join 78 40
+}
+puts "sensor: VSS joined to the core's M8 at y [expr {double([lindex $m8_join 1] + [lindex $m8_join 3]) / 2 / $um}], $vss_m7 M7 straps, $join_vias vias onto the core mesh"
+
+# M7, M8 and M9 straps of VDDS up to the bump pad over the sensor
 set m7 {}
 for {set x [expr {$px1 + $um}]} {$x + $m7_width <= $px2 - $um} {incr x [expr {round(2.5 * $um)}]} {
   set strap [list $x [expr {$cy + $um / 2}] [expr {$x + $m7_width}] [expr {$py2 - $um / 2}]]

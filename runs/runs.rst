@@ -163,3 +163,23 @@ that the run did not record.
      - 0
      - 6,596.4 um2
      - 64.2%
+   * - *Sensor ground and bank pin vias*
+     - engine
+     - GDS
+     - +75.4 ps
+     - 0
+     - +14.1 ps
+     - 0
+     - 0
+     - 3,487.6 um2
+     - 54.6%
+   * - *Sensor ground and bank pin vias*
+     - tmu
+     - GDS
+     - +110.2 ps
+     - 0
+     - +10.2 ps
+     - 0
+     - 0
+     - 6,711.0 um2
+     - 64.3%
