@@ -7,7 +7,7 @@ SHELL := /bin/bash
 
 BUILD := build
 
-.PHONY: all synth-engine synth-tmu model model-test sim equiv-engine early-engine early-tmu ci ci-bench ci-early-tmu signoff FORCE
+.PHONY: all synth-engine synth-tmu model model-test sim equiv-engine early-engine early-tmu ci ci-bench signoff FORCE
 
 all: synth-engine synth-tmu
 
@@ -124,9 +124,9 @@ early-tmu: $(TMU_PLACED)
 	signoff run signoff/tmu.toml --early $<
 
 # CI sequence, in order. The layout flow gives ci-place-engine (the engine through placement)
-# and ci-floorplan-check (both levels against the floorplan and scan targets). CI places only
-# the engine, so the top's early run takes its synthesized netlist.
-CI_STEPS ?= ci-bench model-test synth-engine ci-place-engine equiv-engine early-engine synth-tmu ci-early-tmu ci-floorplan-check
+# and ci-floorplan-check (both levels against the floorplan and scan targets). The top's early
+# run takes its placed layout and the engine's views of every corner.
+CI_STEPS ?= ci-bench model-test synth-engine ci-place-engine equiv-engine early-engine engine-views synth-tmu ci-floorplan-check early-tmu
 
 ci:
 	@for step in $(CI_STEPS); do echo "ci: $$step"; $(MAKE) --no-print-directory $$step; done
@@ -139,8 +139,6 @@ ci-bench:
 model-test:
 	python3 -m pytest -q model
 
-ci-early-tmu: $(TMU_SYNTH)/synth.v
-	signoff run signoff/tmu.toml --early $<
 
 # whole sign-off, the engine first, after every level is rebuilt to its layout
 SIGNOFF_BUILDS ?= synth-engine synth-tmu layout
