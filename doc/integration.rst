@@ -1,0 +1,56 @@
+Integration notes
+#################
+
+The Clearwater-TMU is delivered as one routed block, ``tmu``, with the
+hardened partition ``engine`` placed four times inside it. ``make handoff``
+rebuilds both levels and collects their views under ``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Views
+   * - ``tmu``
+     - GDS, routed netlist, extracted SPEF, constraints of both modes
+   * - ``engine``
+     - GDS, routed netlist, SPEF, abstract LEF, Liberty at SS, TT and FF,
+       constraints of both modes
+   * - ``pvt_sensor``
+     - LEF, Liberty at SS, TT and FF, and the port stub
+
+The top's own LEF abstract and Liberty timing view are not built yet. The
+engine's views are written one corner a session, from constraints without
+driving cells, so its fast view carries its own clock-to-output.
+
+Clocks and resets
+=================
+
+``clk`` enters on the west edge at the mouth of the west channel and
+``apb_pclk`` on the south edge. They are asynchronous to each other. In scan
+shift both run at 100 MHz with ``scan_en`` at 1. ``rst_n`` and
+``apb_presetn`` are asserted asynchronously and must be held low for at least
+20 ns with their clocks running. After ``rst_n`` rises, the ports stay not
+ready for about 2,052 cycles while the head tables are cleared.
+
+The port budgets count from the mean clock arrival at the unit's registers,
+which is about 346 ps after the ``clk`` pin at SS in the routed top. Your
+receive pipeline and DMA engine should take their clocks with the same
+insertion delay, and no more than 595 ps.
+
+Power
+=====
+
+``VDD`` and ``VSS`` bumps alternate on a 50 um array and feed the M9 straps
+of the top. The sensor has its own supply ``VDDS`` at core voltage from the
+bump over the die center, which must stay a separate net in your LVS and
+never be joined to ``VDD``. M8 and M9 carry power only. The top's signals
+use M1 to M7.
+
+Scan
+====
+
+The unit has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``, each
+inverting at every stage because the scan flops have only an inverted
+output. Chains 0 to 2 are on ``clk`` and thread the engines' chains, chain 3
+is on ``apb_pclk``. The six flops with an asynchronous clear, in the reset
+synchronizers, are on no chain.
