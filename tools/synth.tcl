@@ -83,7 +83,7 @@ foreach box $option(blackbox) {
 }
 read_rtl -top $option(top) {*}$boxes {*}$sources
 
-# read the constraints, which source the port budget helper
+# read the constraints, which source the port budget procedures
 read_sdc -read_dir /opt/signoff $option(sdc)
 
 # The port budgets count from the mean clock arrival at the registers, as sign-off times them. A zero
