@@ -4,7 +4,7 @@ Constraints and budgets
 The constraints time the unit on two clocks, ``clk`` and ``apb_pclk``, in a
 functional mode and a scan shift mode. They are written in ps and fF, the
 units of the ASAP7 Liberty files. Every port budget counts from the mean
-clock arrival at the registers of its level, which the sign-off helper
+clock arrival at the registers of its level, which the sign-off procedure
 ``at_mean_arrival`` gives before and after the clock tree is built. Inputs are
 driven by a ``BUFx4_ASAP7_75t_R`` and outputs drive 4 fF.
 
