@@ -132,8 +132,8 @@ ci:
 	@for step in $(CI_STEPS); do echo "ci: $$step"; $(MAKE) --no-print-directory $$step; done
 
 ci-bench:
-	signoff run signoff/engine.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/engine-ci
-	signoff run signoff/tmu.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/tmu-ci
+	signoff run signoff/engine.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/engine-ci
+	signoff run signoff/tmu.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/tmu-ci
 
 # reference model tests
 model-test:
