@@ -161,6 +161,7 @@ HANDOFF_ENGINE := $(BUILD)/engine/final.gds $(BUILD)/engine/layout/final.v $(BUI
   $(BUILD)/engine/views/tmu_engine.lef $(foreach corner,ss tt ff,$(BUILD)/engine/views/tmu_engine_$(corner).lib) \
   constraints/engine.sdc constraints/engine_shift.sdc constraints/scan_off.sdc
 HANDOFF_TMU := $(BUILD)/tmu/final.gds $(BUILD)/tmu/layout/final.v $(BUILD)/tmu/layout/final.spef \
+  $(BUILD)/tmu/views/tmu.lef $(foreach corner,ss tt ff,$(BUILD)/tmu/views/tmu_$(corner).lib) \
   constraints/tmu.sdc constraints/tmu_shift.sdc constraints/scan_off.sdc
 HANDOFF_SENSOR := views/pvt_sensor/pvt_sensor.lef $(wildcard views/pvt_sensor/pvt_sensor_*.lib) views/pvt_sensor/pvt_sensor.v
 

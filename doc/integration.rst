@@ -11,16 +11,22 @@ rebuilds both levels and collects their views under ``build/handoff/``.
    * - Level
      - Views
    * - ``tmu``
-     - GDS, routed netlist, extracted SPEF, constraints of both modes
+     - GDS, routed netlist, extracted SPEF, abstract LEF, Liberty at SS, TT
+       and FF, constraints of both modes
    * - ``engine``
      - GDS, routed netlist, SPEF, abstract LEF, Liberty at SS, TT and FF,
        constraints of both modes
    * - ``pvt_sensor``
      - LEF, Liberty at SS, TT and FF, and the port stub
 
-The top's own LEF abstract and Liberty timing view are not built yet. The
-engine's views are written one corner a session, from constraints without
-driving cells, so its fast view carries its own clock-to-output.
+Each Liberty view is written in a session of its own corner, from the
+constraints without driving cells or derates, so the fast view carries its
+own clock-to-output. The top's view is built over the engines' views of the
+same corner. Its timing model leaves out path exceptions that use
+``-through`` or ``-to``, such as the maximum delay from the sensor's alarm,
+so its arcs can be tighter than the block's constraints. The APB read data,
+``apb_pready`` and ``apb_pslverr`` have combinational arcs from
+``apb_paddr``, ``apb_psel`` and ``apb_penable`` within the access phase.
 
 Clocks and resets
 =================

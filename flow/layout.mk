@@ -22,6 +22,7 @@ ENGINE_LAYOUT := build/engine/layout
 ENGINE_VIEWS := build/engine/views
 ENGINE_GDS := build/engine/final.gds
 TMU_LAYOUT := build/tmu/layout
+TMU_VIEWS := build/tmu/views
 TMU_GDS := build/tmu/final.gds
 
 # platform files
@@ -60,7 +61,7 @@ engine_run = echo "layout engine: $(1) $(2)" && PLATFORM_DIR=$(PLATFORM_DIR) FLO
 
 tmu_run = echo "layout tmu: $(1) $(2)" && PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(CURDIR)/flow \
   SETTINGS=$(CURDIR)/flow/tmu_settings.tcl ROUTE_SETTINGS=$(CURDIR)/flow/tmu_route_settings.tcl NETLIST=$(abspath $(TMU_NETLIST)) SDC=$(abspath $(TMU_SDC)) \
-  LAYOUT_DIR=$(CURDIR)/$(TMU_LAYOUT) PLAN_TCL=$(CURDIR)/$(TMU_LAYOUT)/floorplan.tcl \
+  LAYOUT_DIR=$(CURDIR)/$(TMU_LAYOUT) PLAN_TCL=$(CURDIR)/$(TMU_LAYOUT)/floorplan.tcl VIEWS_DIR=$(CURDIR)/$(TMU_VIEWS) \
   BLOCK_CHAINS=$(CURDIR)/$(ENGINE_LAYOUT)/chains.tcl \
   MACRO_LEFS="$(abspath $(TMU_MACRO_LEFS))" MACRO_LIBS="$(abspath $(TMU_MACRO_LIBS))" $(2) \
   $(PNR) flow/$(1).tcl > $(TMU_LAYOUT)/$(1)$(3).log 2>&1 || { tail -20 $(TMU_LAYOUT)/$(1)$(3).log; exit 1; }
@@ -81,7 +82,7 @@ $(addprefix $$($(2)_LAYOUT)/,$(3)) &: $$($(2)_LAYOUT)/$(basename $(firstword $(3
 	@$$(call $(1)_run,$(4))
 endef
 
-.PHONY: layout layout-engine layout-tmu engine-views layout-pictures layout-check layout-check-routed layout-clocks ci-place-engine ci-floorplan-check
+.PHONY: layout layout-engine layout-tmu engine-views tmu-views layout-pictures layout-check layout-check-routed layout-clocks ci-place-engine ci-floorplan-check
 
 # the build's later steps take the placed levels
 ENGINE_PLACED := $(ENGINE_LAYOUT)/5_detail.def
@@ -89,7 +90,7 @@ TMU_PLACED := $(TMU_LAYOUT)/5_detail.def
 EQUIV_NETLIST := $(ENGINE_LAYOUT)/5_detail.v
 TMU_ENGINE_VIEW := $(ENGINE_VIEWS)/tmu_engine_ss.lib
 
-layout: layout-engine engine-views layout-tmu layout-pictures layout-check layout-check-routed layout-clocks
+layout: layout-engine engine-views layout-tmu tmu-views layout-pictures layout-check layout-check-routed layout-clocks
 
 # CI: the engine through detailed placement, then both levels against the floorplan
 ci-place-engine: $(ENGINE_LAYOUT)/5_detail.odb $(ENGINE_LAYOUT)/5_detail_timing.rpt
@@ -140,18 +141,18 @@ engine-views: $(ENGINE_LEF) $(foreach corner,$(VIEW_CORNERS),$(ENGINE_VIEWS)/tmu
 
 define engine_view
 $(ENGINE_VIEWS)/tmu_engine_$(1).sha256: FORCE $(ENGINE_LAYOUT)/final.odb $$(call layout_common,engine,ENGINE,$(call upper,$(1)))
-	$$(call stamp,$(ENGINE_LAYOUT)/final.odb flow/engine_views.tcl $$(call layout_common,engine,ENGINE,$(call upper,$(1))),$(1))
+	$$(call stamp,$(ENGINE_LAYOUT)/final.odb flow/views.tcl $$(call layout_common,engine,ENGINE,$(call upper,$(1))),$(1))
 
 $(ENGINE_VIEWS)/tmu_engine_$(1).lib $(ENGINE_VIEWS)/tmu_engine_views_$(1).sdc &: $(ENGINE_VIEWS)/tmu_engine_$(1).sha256
-	@$$(call engine_run,engine_views,CORNER=$(call upper,$(1)),_$(1))
+	@$$(call engine_run,views,CORNER=$(call upper,$(1)) VIEW_NAME=tmu_engine,_$(1))
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call engine_view,$(corner))))
 
 $(ENGINE_VIEWS)/tmu_engine_raw.sha256: FORCE $(ENGINE_LAYOUT)/final.odb
-	$(call stamp,$(ENGINE_LAYOUT)/final.odb flow/engine_abstract.tcl $(call layout_common,engine,ENGINE,SS),abstract)
+	$(call stamp,$(ENGINE_LAYOUT)/final.odb flow/abstract.tcl $(call layout_common,engine,ENGINE,SS),abstract)
 
 $(ENGINE_VIEWS)/tmu_engine_raw.lef: $(ENGINE_VIEWS)/tmu_engine_raw.sha256
-	@$(call engine_run,engine_abstract)
+	@$(call engine_run,abstract,ABSTRACT_LEF=$(CURDIR)/$@)
 
 $(ENGINE_VIEWS)/tmu_engine.sha256: FORCE $(ENGINE_VIEWS)/tmu_engine_raw.lef $(ENGINE_LAYOUT)/floorplan.json
 	$(call stamp,$(ENGINE_VIEWS)/tmu_engine_raw.lef $(ENGINE_LAYOUT)/floorplan.json flow/abstract_lef.py,lef)
@@ -193,6 +194,26 @@ $(TMU_GDS).sha256: FORCE $(TMU_LAYOUT)/final.def $(ENGINE_GDS) $(ENGINE_LEF)
 
 $(TMU_GDS): $(TMU_GDS).sha256
 	@$(call gds_stream,$(TMU_LAYOUT)/final.def,$@,$(TMU_MACRO_LEFS),$(ENGINE_GDS),fakeram7_2048x39 pvt_sensor)
+
+# Top views for hand-off from the routed top: the abstract, and each corner's timing view in
+# a session of its own, over the engines' views of that corner
+TMU_LEF := $(TMU_VIEWS)/tmu.lef
+tmu-views: $(TMU_LEF) $(foreach corner,$(VIEW_CORNERS),$(TMU_VIEWS)/tmu_$(corner).lib)
+
+define tmu_view
+$(TMU_VIEWS)/tmu_$(1).sha256: FORCE $(TMU_LAYOUT)/final.odb $$(call layout_common,tmu,TMU,$(call upper,$(1)))
+	$$(call stamp,$(TMU_LAYOUT)/final.odb flow/views.tcl $$(call layout_common,tmu,TMU,$(call upper,$(1))),$(1))
+
+$(TMU_VIEWS)/tmu_$(1).lib $(TMU_VIEWS)/tmu_views_$(1).sdc &: $(TMU_VIEWS)/tmu_$(1).sha256
+	@$$(call tmu_run,views,CORNER=$(call upper,$(1)) VIEW_NAME=tmu,_$(1))
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call tmu_view,$(corner))))
+
+$(TMU_VIEWS)/tmu.sha256: FORCE $(TMU_LAYOUT)/final.odb
+	$(call stamp,$(TMU_LAYOUT)/final.odb flow/abstract.tcl $(call layout_common,tmu,TMU,SS),abstract)
+
+$(TMU_LEF): $(TMU_VIEWS)/tmu.sha256
+	@$(call tmu_run,abstract,ABSTRACT_LEF=$(CURDIR)/$@)
 
 # Pictures of the placed and routed levels, with a small copy of the top's for the README.
 # The picture is drawn fine enough that the cells of the top show, and scaled down after.

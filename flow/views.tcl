@@ -1,4 +1,4 @@
-# Engine timing view of one corner
+# Timing view of one corner
 
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/checks.tcl
@@ -12,7 +12,8 @@ read_db $::env(LAYOUT_DIR)/final.odb
 # otherwise count the clock port's driver into every arc, and without the
 # derates, which the level above applies to the view.
 set views $::env(VIEWS_DIR)
-set sdc $views/tmu_engine_views_[string tolower $corner].sdc
+set name $::env(VIEW_NAME)
+set sdc $views/${name}_views_[string tolower $corner].sdc
 set input [open $::env(SDC)]
 set output [open $sdc w]
 foreach line [split [read $input] "\n"] {
@@ -25,12 +26,12 @@ close $output
 
 # routed wires and the built tree
 source $platform/setRC.tcl
-set spef $views/tmu_engine_[string tolower $corner].spef
+set spef $views/${name}_[string tolower $corner].spef
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $spef
 read_spef $spef
 read_built_constraints $sdc
 
-set view $views/tmu_engine_[string tolower $corner].lib
-write_timing_model -library_name tmu_engine_$corner $view
+set view $views/${name}_[string tolower $corner].lib
+write_timing_model -library_name ${name}_$corner $view
 puts "views: wrote $view"
