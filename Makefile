@@ -131,9 +131,20 @@ CI_STEPS ?= ci-bench model-test synth-engine ci-place-engine equiv-engine early-
 ci:
 	@for step in $(CI_STEPS); do echo "ci: $$step"; $(MAKE) --no-print-directory $$step; done
 
+# Both levels' bench runs side by side, since each spends most of its time compiling the bench
+# on a few cores. Each log is printed once its run has ended.
+CI_BENCH_CHECKS := lock,design,bench,coverage,mutants
+
 ci-bench:
-	signoff run signoff/engine.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/engine-ci
-	signoff run signoff/tmu.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/tmu-ci
+	@mkdir -p $(BUILD)/signoff
+	@signoff run signoff/engine.toml --only $(CI_BENCH_CHECKS) --out $(BUILD)/signoff/engine-ci \
+	  > $(BUILD)/signoff/engine-ci.log 2>&1 & engine=$$!; \
+	signoff run signoff/tmu.toml --only $(CI_BENCH_CHECKS) --out $(BUILD)/signoff/tmu-ci \
+	  > $(BUILD)/signoff/tmu-ci.log 2>&1 & top=$$!; \
+	failed=0; \
+	wait $$engine || failed=1; cat $(BUILD)/signoff/engine-ci.log; \
+	wait $$top || failed=1; cat $(BUILD)/signoff/tmu-ci.log; \
+	exit $$failed
 
 # reference model tests
 model-test:
