@@ -296,15 +296,28 @@ module tmu_engine #(
     return users;
   endfunction
 
+  // Checks start at the first reset, since the state before it is arbitrary.
+  logic checking;
+
+  initial begin
+    checking = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // check the engine invariants
   for (genvar b = 0; b < 4; b++) begin : g_bank_check
-    bank_grant_single : assert property (@(posedge clk) disable iff (!rst_n) $onehot0(port_grant & bank_users(read_request, write_request, 2'(b))));
-    bank_grant_given : assert property (@(posedge clk) disable iff (!rst_n) |bank_users(read_request, write_request, 2'(b)) |-> |(port_grant & bank_users(read_request, write_request, 2'(b))));
+    bank_grant_single : assert property (@(posedge clk) disable iff (!rst_n || !checking) $onehot0(port_grant & bank_users(read_request, write_request, 2'(b))));
+    bank_grant_given : assert property (@(posedge clk) disable iff (!rst_n || !checking) |bank_users(read_request, write_request, 2'(b)) |-> |(port_grant & bank_users(read_request, write_request, 2'(b))));
   end
-  request_walker_range : assert property (@(posedge clk) disable iff (!rst_n) req_valid |-> int'(req_walker) < WALKERS);
-  respond_single : assert property (@(posedge clk) disable iff (!rst_n) $onehot0(respond_grant));
-  alloc_single : assert property (@(posedge clk) disable iff (!rst_n) $onehot0(alloc_grant));
-  error_single : assert property (@(posedge clk) disable iff (!rst_n) $onehot0(respond_error));
-  error_first : assert property (@(posedge clk) disable iff (!rst_n) |respond_error |-> |(respond_grant & respond_error));
+  request_walker_range : assert property (@(posedge clk) disable iff (!rst_n || !checking) req_valid |-> int'(req_walker) < WALKERS);
+  respond_single : assert property (@(posedge clk) disable iff (!rst_n || !checking) $onehot0(respond_grant));
+  alloc_single : assert property (@(posedge clk) disable iff (!rst_n || !checking) $onehot0(alloc_grant));
+  error_single : assert property (@(posedge clk) disable iff (!rst_n || !checking) $onehot0(respond_error));
+  error_first : assert property (@(posedge clk) disable iff (!rst_n || !checking) |respond_error |-> |(respond_grant & respond_error));
 
 endmodule

@@ -133,11 +133,24 @@ module tmu_free_map
     end
   end
 
+  // Checks start at the first reset, since the state before it is arbitrary.
+  logic checking;
+
+  initial begin
+    checking = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // check the map invariants
-  take_free : assert property (@(posedge clk) disable iff (!rst_n) take |-> candidate_valid && free[candidate]);
-  release_used : assert property (@(posedge clk) disable iff (!rst_n) freeing |-> !free[freeing_index]);
-  candidate_free : assert property (@(posedge clk) disable iff (!rst_n) candidate_valid |-> free[candidate]);
-  candidate_lowest : assert property (@(posedge clk) disable iff (!rst_n) candidate_valid |-> (free & ~({ENTRIES{1'b1}} << candidate)) == '0);
-  empty_map : assert property (@(posedge clk) disable iff (!rst_n) !candidate_valid |-> free == '0);
+  take_free : assert property (@(posedge clk) disable iff (!rst_n || !checking) take |-> candidate_valid && free[candidate]);
+  release_used : assert property (@(posedge clk) disable iff (!rst_n || !checking) freeing |-> !free[freeing_index]);
+  candidate_free : assert property (@(posedge clk) disable iff (!rst_n || !checking) candidate_valid |-> free[candidate]);
+  candidate_lowest : assert property (@(posedge clk) disable iff (!rst_n || !checking) candidate_valid |-> (free & ~({ENTRIES{1'b1}} << candidate)) == '0);
+  empty_map : assert property (@(posedge clk) disable iff (!rst_n || !checking) !candidate_valid |-> free == '0);
 
 endmodule

@@ -407,10 +407,23 @@ module tmu_walker
   assign respond_last = (state == UNLINK) | ((state == MISS) & (|write_request) & (~write_new | ~tail_pending));
   assign request_context = key[CONTEXT_LSB +: CONTEXT_BITS];
 
+  // Checks start at the first reset, since the state before it is arbitrary.
+  logic checking;
+
+  initial begin
+    checking = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // check the walker invariants
-  load_idle : assert property (@(posedge clk) disable iff (!rst_n) load |-> state == IDLE);
-  port_single : assert property (@(posedge clk) disable iff (!rst_n) $onehot0({read_request, write_request}));
-  grant_requested : assert property (@(posedge clk) disable iff (!rst_n) port_grant |-> port_busy);
-  alloc_requested : assert property (@(posedge clk) disable iff (!rst_n) alloc_grant |-> alloc_request);
+  load_idle : assert property (@(posedge clk) disable iff (!rst_n || !checking) load |-> state == IDLE);
+  port_single : assert property (@(posedge clk) disable iff (!rst_n || !checking) $onehot0({read_request, write_request}));
+  grant_requested : assert property (@(posedge clk) disable iff (!rst_n || !checking) port_grant |-> port_busy);
+  alloc_requested : assert property (@(posedge clk) disable iff (!rst_n || !checking) alloc_grant |-> alloc_request);
 
 endmodule
