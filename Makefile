@@ -6,6 +6,7 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all synth-engine synth-tmu model model-test sim equiv-engine early-engine early-tmu ci ci-bench signoff FORCE
 
