@@ -183,3 +183,23 @@ that the run did not record.
      - 0
      - 6,711.0 um2
      - 64.3%
+   * - *Second sign-off of both levels*, rebuilt from an empty folder
+     - engine
+     - GDS
+     - +77.1 ps (sign-off)
+     - 0
+     - +13.8 ps (sign-off)
+     - —
+     - 0
+     - —
+     - —
+   * - *Second sign-off of both levels*, rebuilt from an empty folder
+     - tmu
+     - GDS
+     - +119.7 ps (sign-off)
+     - 0
+     - +6.7 ps (sign-off)
+     - —
+     - 0
+     - —
+     - —

@@ -1,0 +1,36 @@
+name,figure,value
+engine,bench_entry_step_cycles,3
+engine,bench_head_hit_cycles,10
+engine,bench_long_walk_entries_per_kcycle,1619
+engine,bench_requests_per_kcycle,631
+engine,bench_single_bin_requests_per_kcycle,100
+engine,cell_area_um2,3417.14
+engine,core_area_um2,16665.5
+engine,die_area_um2,16665.5
+engine,excepted_endpoints,0
+engine,exceptions,2
+engine,hold_slack_ns,0.013797
+engine,period_ns,1.06667
+engine,power_mw,28.614
+engine,setup_slack_ns,0.077149
+engine,synth_cells,20726
+engine,timed_endpoints,17068
+engine,wire_length_um,218852
+tmu,bench_entry_step_cycles,3
+tmu,bench_head_hit_cycles,10
+tmu,bench_long_walk_entries_per_kcycle,1619
+tmu,bench_requests_per_kcycle,631
+tmu,bench_single_bin_requests_per_kcycle,100
+tmu,cell_area_um2,6254.66
+tmu,core_area_um2,124821
+tmu,die_area_um2,124821
+tmu,excepted_endpoints,320
+tmu,exceptions,16
+tmu,hold_slack_ns,0.006675
+tmu,max_delays_ns,1.06667
+tmu,period_ns,1.06667
+tmu,power_mw,144.151
+tmu,setup_slack_ns,0.119719
+tmu,synth_cells,30841
+tmu,timed_endpoints,33170
+tmu,wire_length_um,447058
