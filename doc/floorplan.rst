@@ -36,8 +36,9 @@ layout-tmu`` build one level. Each stage writes a database and a DEF under
      - Scan chains stitched by location
    * - Detailed placement
      - ``5_detail``
-     - A buffer at each port, repaired and legalized placement, its netlist
-       and timing report
+     - A buffer at each port, kept with its port net from every later
+       repair, repaired and legalized placement, its netlist and timing
+       report
    * - Clock tree
      - ``6_clock``
      - Registers on LVT, the clock tree, setup repair behind it
@@ -328,9 +329,9 @@ Top grid and bumps
      - Straps of 0.544 um, a pair every 10.8 um, over the engines too, with
        vias onto the engines' M6 supply pins
    * - M8
-     - Straps of 1.6 um, a pair every 10 um
+     - Straps of 2.0 um (the layer's widest), a pair every 6.4 um
    * - M9
-     - Straps of 1.6 um, a pair every 10 um, which are the top's supply pins
+     - Straps of 2.0 um, a pair every 6.4 um, which are the top's supply pins
 
 Vias between M6 and M7 and between M7 and M8 use a cut pitch of 0.078 um,
 and between M8 and M9 one of 0.114 um, to meet the cut spacing of the deck.
@@ -340,7 +341,14 @@ VDD and VSS bumps alternate on a 50 um array, 5 columns by 9 rows, placed so
 that one bump lies over the die centre. Each bump feeds the M9 straps of its
 net under its 16 um pad. The bump over the centre is the sensor's ``VDDS``
 bump. The floorplan stage writes the feed points, one on every strap under a
-pad, to ``build/tmu/layout/power_sources.toml`` for the IR analysis.
+pad, to ``build/tmu/layout/power_sources.toml`` for the IR analysis, and
+``signoff/tmu_power.toml`` is its committed copy.
+
+Because the ``VDDS`` bump takes a ``VSS`` site, the nearest ``VSS`` bumps to
+the die centre are 71 um away. With M8 and M9 straps of 1.6 um every 10 um,
+the static drop on ``VSS`` reached 2.25% at the sensor. The straps are
+therefore as wide as the layer allows and twice as dense, which also puts
+two or three straps of each net under every pad.
 
 Sensor supply
 -------------
@@ -355,7 +363,7 @@ pin, and run 6 um past the keep-out on both sides onto the core's M5 ``VSS``
 straps, which join the sensor's ground to the core ground. These bridges
 alone left 3.1% of drop on ``VSS`` at the sensor, so the core's ``VSS`` M8
 strap at the height of the sensor's lower half is closed across the
-keep-out, with vias onto the ``VSS`` M7 and M9 straps beside it, and ten
+keep-out, overlapping the strap's ends on both sides, and ten
 ``VSS`` M7 straps join it to the bridges. The floorplan stage checks that
 these shapes meet no ``VDD`` or ``VDDS`` strap.
 

@@ -14,6 +14,25 @@ check_endpoints
 
 # a buffer at each port, then repair slew, load and fanout, and legalize
 buffer_ports -buffer_cell $port_buffer
+
+# Keep each port's buffer, from this stage or from placement, and its port net
+# from later repairs, because setup repair on the tree once folded an input
+# buffer into the gate behind it.
+set kept 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1 || ![regexp {^BUFx} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  $net setDoNotTouch 1
+  [[lindex $iterms 0] getInst] setDoNotTouch 1
+  incr kept
+}
+puts "detail_place: $kept port buffers kept"
 estimate_parasitics -placement
 repair_design
 detailed_placement
