@@ -21,16 +21,16 @@ tmu,bench_head_hit_cycles,10
 tmu,bench_long_walk_entries_per_kcycle,1619
 tmu,bench_requests_per_kcycle,631
 tmu,bench_single_bin_requests_per_kcycle,100
-tmu,cell_area_um2,6254.66
+tmu,cell_area_um2,6129.55
 tmu,core_area_um2,124821
 tmu,die_area_um2,124821
 tmu,excepted_endpoints,320
 tmu,exceptions,16
-tmu,hold_slack_ns,0.006675
+tmu,hold_slack_ns,0.011766
 tmu,max_delays_ns,1.06667
 tmu,period_ns,1.06667
-tmu,power_mw,144.151
-tmu,setup_slack_ns,0.119719
-tmu,synth_cells,30841
+tmu,power_mw,143.881
+tmu,setup_slack_ns,0.099874
+tmu,synth_cells,30882
 tmu,timed_endpoints,33170
-tmu,wire_length_um,447058
+tmu,wire_length_um,449419
