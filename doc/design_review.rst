@@ -25,7 +25,8 @@ their ``+test=`` argument.
        taken in the current cycle, and overflow is decided on that masked
        map.
      - ``overflow`` (back-to-back misses after reset and with one entry
-       left), pipeline model
+       left, and takes in the cycle after an answer), ``latency`` (the
+       youngest walker's miss beside older walkers' misses), pipeline model
    * - 2
      - An overflow or an uncorrectable head-table word writes nothing back,
        so its bin stays in flight and the unit hangs.
@@ -61,7 +62,7 @@ their ``+test=`` argument.
      - With bank ``e[9:8]``, the first 256 entries all fall in bank 0.
      - Medium
      - Bank ``e[1:0]``, row ``e[9:2]``.
-     - ``latency`` (six concurrent long walks in one engine)
+     - ``latency`` (one long walk a walker in one engine)
    * - 7
      - With ``res_ready`` low, a hit can leave the merge before the stored
        result that it matched.

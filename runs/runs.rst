@@ -223,3 +223,23 @@ that the run did not record.
      - 0
      - 6,129.5 um2
      - 64.2%
+   * - *Fourth sign-off of both levels*, new machine, empty folder
+     - engine
+     - GDS
+     - +90.1 ps (sign-off)
+     - 0
+     - +12.5 ps (sign-off)
+     - —
+     - 0
+     - 3,356.4 um2
+     - 54.3%
+   * - *Fourth sign-off of both levels*, new machine, empty folder
+     - tmu
+     - GDS
+     - +99.9 ps (sign-off)
+     - 0
+     - +11.8 ps (sign-off)
+     - —
+     - 0
+     - 6,129.5 um2
+     - 64.2%
