@@ -50,7 +50,7 @@ the 32 low-bit positions in turn, stores into both with the second store at
 each of four offsets after the first, and needs a third store to overflow.
 The second offset made the take meet the answer.
 
-Both mutants were applied by hand to a copy of the RTL outside the
+Both mutants were written into a copy of the RTL outside the
 repository, with the bench's assertions switched off as in the mutant
 check. Mutant 25 failed the latency run, and mutant 92 failed the overflow
 run, where the third store was stored and the overflow counter read one
