@@ -2,8 +2,9 @@ Design review
 #############
 
 The plan was reviewed before design work, against the requirements alone, by
-working concrete cases through it. A second reading of the plan added the
-last three rows. Each row gives the failing case, its severity, the change
+working concrete cases through it. A second reading of the plan added rows 16
+to 18, and a reading of the routed design, its documents and run records
+added rows 19 to 24. Each row gives the failing case, its severity, the change
 made, and the bench run or flow run that covers it. Bench runs are named by
 their ``+test=`` argument.
 
@@ -147,3 +148,21 @@ their ``+test=`` argument.
      - Two plain flops follow each reset synchronizer, and every reset and
        ready gate is driven from the last one.
      - ``core_reset``, ``apb_reset``
+   * - 19
+     - A master that drops ``PSEL`` in the wait states of a core-register
+       access leaves the bridge's answer flag set, and every later core
+       access returns the answer of the one before it until a reset.
+     - Medium
+     - The bridge keeps a flag for the access that owns the handshake. An
+       abandoned access loses its answer, and the next access waits for the
+       handshake to end. ``PRDATA`` is 0 with ``PSLVERR``.
+     - ``registers`` (abandoned accesses, marked as illegal master
+       sequences)
+   * - 20
+     - A lone list word waits for its write while reads stay eligible. Behind
+       a run of overflows and uncorrectable words on other bins, which write
+       nothing, its bin stays in flight and a request to it starves.
+     - Medium
+     - A staged word forces a write cycle after 32 read cycles.
+     - ``overflow`` (a request behind a waiting word during a run of
+       overflows and errors), pipeline model

@@ -271,9 +271,16 @@ Rates and latency
      - One request every two cycles or better
    * - All requests on one context (one bin)
      - About one request every ten cycles, because one bin is serialized
+   * - A request behind a list word that waits alone for its write, while
+       every other request writes nothing (overflows, uncorrectable words),
+       with its engine's walkers free and ``res_ready`` high
+     - ``res_valid`` within 64 cycles of the request's handshake
 
 A ready output can be low for a while in normal operation, when a window,
 walker or result slot is full, or while new walks are paused.
+
+A list word waits at most 32 cycles for its head-table write, however many
+reads stay eligible, so a bin is never held in flight by reads alone.
 
 Registers
 =========
@@ -284,6 +291,15 @@ across the clocks, about three ``apb_pclk`` cycles. An address that is not
 listed answers with ``PSLVERR``. A write to a read-only register is ignored
 and answers OKAY. While the core is in reset or clearing its head tables, an
 access to a core register answers with ``PSLVERR`` and has no effect.
+``PRDATA`` is 0 in every access that ends with ``PSLVERR``.
+
+An access ends in the cycle in which ``PREADY`` is high. A master that drops
+``PSEL``, or ``PENABLE`` with ``PSEL`` high, before then abandons the access,
+which the APB protocol does not allow. The unit recovers from it. An
+abandoned access to a core register is still carried out in the core, unless
+an earlier abandoned access was still being answered when it began, in which
+case it is dropped. Its answer is discarded, and the next access waits for
+that handshake to end and then returns its own register.
 
 .. list-table::
    :header-rows: 1

@@ -65,6 +65,9 @@ module tmu_regs (
   logic        core_answer;
   logic        core_complete;
   logic        answered;
+  logic        owned;
+  logic        waiting;
+  logic        abandon;
   logic [31:0] answer_rdata;
   logic        answer_refused;
   logic [31:0] local_rdata;
@@ -165,14 +168,39 @@ module tmu_regs (
     end
   end
 
+  // An access that the master abandons in its wait states still reaches the
+  // core, but loses its answer. The next access waits for that handshake to
+  // end, so it never completes with an answer that is not its own.
+  always_ff @(posedge apb_clk) begin
+    if (!apb_rst_n) begin
+      waiting <= 1'b0;
+    end else begin
+      waiting <= access & ~apb_pready;
+    end
+  end
+
+  assign abandon = ~apb_psel | (waiting & ~apb_penable);
+
+  always_ff @(posedge apb_clk) begin
+    if (!apb_rst_n) begin
+      owned <= 1'b0;
+    end else if (!core_reset_apb_n) begin
+      owned <= 1'b0;
+    end else if (launch) begin
+      owned <= 1'b1;
+    end else if (abandon | apb_pready) begin
+      owned <= 1'b0;
+    end
+  end
+
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
       answered <= 1'b0;
     end else if (!core_reset_apb_n) begin
       answered <= 1'b0;
     end else if (core_answer) begin
-      answered <= 1'b1;
-    end else if (access) begin
+      answered <= owned & ~abandon;
+    end else if (access | abandon) begin
       answered <= 1'b0;
     end
   end
@@ -186,7 +214,7 @@ module tmu_regs (
     apb_prdata = local_rdata;
     if (select_core) begin
       apb_pslverr = ~core_reset_apb_n | (answered & answer_refused);
-      apb_prdata = answered ? answer_rdata : 32'd0;
+      apb_prdata = (answered & ~answer_refused) ? answer_rdata : 32'd0;
     end else if (!select_local) begin
       apb_pslverr = 1'b1;
     end
