@@ -48,6 +48,7 @@ module tmu_head
 
   localparam int SLOTS = ENGINES * WALKERS;
   localparam int COUNT_WIDTH = $clog2(2 * SLOTS + 1);
+  localparam int WRITE_AGE_LIMIT = 32;
 
   // SRAM pins
   logic [1:0]                  ram_enable;
@@ -86,6 +87,8 @@ module tmu_head
 
   logic                        write_cycle;
   logic                        force_write;
+  logic [5:0]                  write_age;
+  logic                        write_due;
   logic [COUNT_WIDTH-1:0]      waiting;
   logic [COUNT_WIDTH-1:0]      waiting_added;
   logic [ENGINES-1:0][1:0]     answer_words;
@@ -339,6 +342,21 @@ module tmu_head
   assign waiting_read = waiting + waiting_added;
   assign waiting_write = waiting_read - COUNT_WIDTH'(stage_valid[0]) - COUNT_WIDTH'(stage_valid[1]);
 
+  // Count the read cycles that a staged word waits. A lone word whose
+  // neighbours write nothing (overflows, uncorrectable words) would otherwise
+  // wait for as long as reads stay eligible, and hold its bin in flight.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_age <= '0;
+    end else if (write_cycle | ~|stage_valid) begin
+      write_age <= '0;
+    end else begin
+      write_age <= write_age + 6'd1;
+    end
+  end
+
+  assign write_due = write_age >= 6'(WRITE_AGE_LIMIT - 1);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       waiting <= '0;
@@ -348,7 +366,7 @@ module tmu_head
       force_write <= (&stage_any) | (waiting_write >= COUNT_WIDTH'(4));
     end else begin
       waiting <= waiting_read;
-      force_write <= (&(stage_valid | stage_any)) | (waiting_read >= COUNT_WIDTH'(4));
+      force_write <= (&(stage_valid | stage_any)) | (waiting_read >= COUNT_WIDTH'(4)) | write_due;
     end
   end
 
