@@ -33,6 +33,12 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   incr kept
 }
 puts "detail_place: $kept port buffers kept"
+
+# add the spare clusters ahead of legalization
+source $::env(FLOW_DIR)/spares.tcl
+insert_spares
+keep_spares
+global_connect
 estimate_parasitics -placement
 repair_design
 detailed_placement

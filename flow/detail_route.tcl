@@ -13,6 +13,12 @@ set_dont_use $register_bars
 source $::env(FLOW_DIR)/timing.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Fill the rows ahead of routing, decap first where it fits, so that the
+# router sees the decap cells' M1 shapes. Filler takes the narrower gaps.
+filler_placement [concat $decap_cells $filler_cells]
+global_connect
+check_placement
+
 # route, then stop on any violation left
 set violations $::env(LAYOUT_DIR)/9_route_drc.rpt
 detailed_route -output_drc $violations -verbose 1

@@ -14,6 +14,15 @@ set supply_nets {VDD VSS}
 set place_density 0.55
 set port_buffer BUFx2_ASAP7_75t_R
 
+# spare clusters for a metal-only ECO, about 1% of the cells. ASAP7 has no
+# MUX2, so the AO22 serves as one with an inverter on its select.
+set spare_cluster {NAND2xp5 4 NOR2xp33 4 INVx1 3 BUFx2 2 AOI21xp5 2 OAI21xp5 2 AO22x1 1 SDFHx1 2}
+set spare_clusters 10
+set spare_ties_per_cluster 2
+set spare_column_masters {fakeram_256x128}
+set spare_column_fractions {0.5}
+set spare_clock_net clk
+
 # scan: two chains on clk
 set scan_band 5.0
 set scan_plan {

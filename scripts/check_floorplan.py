@@ -426,7 +426,9 @@ def check_chains(design, settings, level, engine_chains):
         chains[index] = length
         if clocks - {clock}:
             problems.append(f"chain {index} mixes clocks {sorted(c or '?' for c in clocks)}")
-    off = [name for name in flops if name not in on_chain]
+    # spare flops stay off the chains, with their inputs tied
+    spares = [name for name in flops if name.startswith("spare_") and name not in on_chain]
+    off = [name for name in flops if name not in on_chain and name not in spares]
     if plain:
         problems.append(f"{len(plain)} flops not swapped for scan flops")
     if off:
@@ -443,7 +445,7 @@ def check_chains(design, settings, level, engine_chains):
     asynchronous = len([c for c in components.values() if ASYNC_FLOP.match(c["master"])])
     report("scan chains", not problems,
            f"{len(plan)} chains of {[chains.get(int(i), 0) for i, _ in plan]} flops, {len(on_chain)} own scan flops, "
-           f"{asynchronous} asynchronous flops left out" if not problems else "; ".join(problems[:4]))
+           f"{asynchronous} asynchronous flops and {len(spares)} spare flops left out" if not problems else "; ".join(problems[:4]))
 
 
 def check_layers(design, settings, limits, level):
