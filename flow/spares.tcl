@@ -45,9 +45,8 @@ proc insert_spares {} {
     # create the ties, each driving a share of the inputs
     set ties {}
     for {set tie 0} {$tie < $spare_ties_per_cluster} {incr tie} {
-      set name spare_${cluster}_tie_$tie
-      set net [odb::dbNet_create $block $name]
-      set inst [odb::dbInst_create $block $tie_master $name]
+      set net [odb::dbNet_create $block spare_${cluster}_low_$tie]
+      set inst [odb::dbInst_create $block $tie_master spare_${cluster}_tie_$tie]
       [$inst findITerm L] connect $net
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
