@@ -297,13 +297,15 @@ module tmu_engine #(
   endfunction
 
   // Checks start at the first reset, since the state before it is arbitrary.
+  // The flag is set in a plain always block, because its initial value is a
+  // second writer that an always_ff block does not allow.
   logic checking;
 
   initial begin
     checking = 1'b0;
   end
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!rst_n) begin
       checking <= 1'b1;
     end
