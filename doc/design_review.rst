@@ -166,3 +166,35 @@ their ``+test=`` argument.
      - A staged word forces a write cycle after 32 read cycles.
      - ``overflow`` (a request behind a waiting word during a run of
        overflows and errors), pipeline model
+   * - 21
+     - The layouts have no spare cells and no decap, so a fix after tape-out
+       needs new base layers.
+     - Medium
+     - Spare clusters of 22 cells, about 1% of each level's cells, on the
+       engine's spine and in the top's center column, placed before the
+       clock tree. Decap fills the row gaps ahead of detailed routing.
+     - Floorplan check (spare flops off the chains), sign-off of both levels
+       (structure, equivalence, crossings, DRC and LVS with the spares and
+       decap in place)
+   * - 22
+     - The run records cite the layout of a commit that is not in the
+       history, and the documents give figures of older runs.
+     - Low
+     - Every figure names its run and a commit on the main line, and the
+       documents carry the figures of the fifth sign-off.
+     - Run record *Fifth sign-off of both levels*
+   * - 23
+     - The specification still plans 22,000 cells an engine and 14,000 at
+       the top.
+     - Low
+     - The planned size is corrected from the measurements, with the top's
+       flop breakdown and the routed cell count of the unit.
+     - Specification, section *Size*
+   * - 24
+     - Each own check was seen to fail once by hand, so its failing input
+       cannot be repeated.
+     - Low
+     - Each own check has a planted fault in the sign-off configuration of
+       its level.
+     - The sign-off's ``faults`` check
+

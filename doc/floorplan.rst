@@ -8,7 +8,7 @@ each level is derived by ``flow/floorplan.py`` from the synthesized netlist
 and the macro sizes, so the figures below follow the netlists and are printed
 again by every layout run. The figures given here are those of the current
 netlists, with the engine at 20,730 cells (five walkers) and the top at
-30,788 cells.
+29,631 cells as synthesized.
 
 You build both levels from the floorplan to the GDS with ``make layout``,
 which also writes the engine's views for the top, the pictures, the clock
@@ -480,39 +480,119 @@ latencies of the engine's own report. The report fails on an insertion over
      - Engines' sinks, middle
      - Skew
    * - Engine, SS
-     - 181.9 ps
-     - 155.9 to 168.2 ps
-     - 164.0 to 167.8 ps
+     - 193.7 ps
+     - 168.1 to 179.7 ps
+     - 177.0 to 179.8 ps
      -
-     - 12.3 ps
+     - 11.6 ps
    * - Engine, FF
-     - 109.6 ps
-     - 88.8 to 101.6 ps
-     - 95.9 to 101.1 ps
+     - 111.9 ps
+     - 94.3 to 104.1 ps
+     - 99.7 to 102.5 ps
      -
-     - 12.9 ps
+     - 9.8 ps
    * - Top with the engines, SS
-     - 386.9 ps
-     - 330.7 to 349.4 ps
-     - 345.0 to 346.4 ps
-     - 341.7 to 361.1 ps
-     - 30.5 ps
+     - 392.6 ps
+     - 328.9 to 350.2 ps
+     - 342.5 to 349.0 ps
+     - 352.9 to 366.7 ps
+     - 37.8 ps
    * - Top with the engines, TT
-     - 286.9 ps
-     - 245.9 to 259.0 ps
-     - 253.9 to 256.8 ps
-     - 248.7 to 267.9 ps
-     - 22.0 ps
+     - 287.5 ps
+     - 244.6 to 256.9 ps
+     - 252.2 to 256.3 ps
+     - 257.0 to 268.6 ps
+     - 24.0 ps
    * - Top with the engines, FF
-     - 232.6 ps
-     - 199.1 to 209.6 ps
-     - 203.4 to 207.2 ps
-     - 197.5 to 217.3 ps
-     - 19.8 ps
+     - 231.0 ps
+     - 198.6 to 206.6 ps
+     - 202.6 to 205.6 ps
+     - 204.6 to 215.9 ps
+     - 17.3 ps
 
-The SRAMs are not ahead of their flops, so that share of the budget is
-unused. ``apb_pclk`` reaches its 85 sinks with 151 ps of insertion and 3 ps
-of skew at SS.
+The figures are those of the layout built at the commit that added the spare
+cells, as ``make layout-clocks`` printed them. The earliest top flops are the
+spare flops, which hang on the first leaves of the top's tree and set the
+low end of the top's range. The SRAMs are not ahead of their flops, so that
+share of the budget is unused. ``apb_pclk`` reaches its 87 sinks with
+166.8 ps of insertion and 4.4 ps of skew at SS.
+
+Spare cells and decap
+=====================
+
+Both levels keep spare cells for a metal-only ECO after tape-out. They are
+added by ``flow/spares.tcl`` at detailed placement, ahead of legalization and
+the clock tree, in clusters of 22 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In each cluster
+     - Serves as
+   * - ``NAND2xp5``
+     - 4
+     - NAND2, or AND2 with an inverter
+   * - ``NOR2xp33``
+     - 4
+     - NOR2, or OR2 with an inverter
+   * - ``INVx1``
+     - 3
+     - Inverter
+   * - ``BUFx2``
+     - 2
+     - Buffer or delay
+   * - ``AOI21xp5``, ``OAI21xp5``
+     - 2 each
+     - Complex gates for small control fixes
+   * - ``AO22x1``
+     - 1
+     - Two-input mux with an inverter on its select, because ASAP7 has no
+       MUX2 cell
+   * - ``SDFHx1``
+     - 2
+     - Scan flop, clocked by ``clk``, off the chains
+   * - ``TIELOx1``
+     - 2
+     - Ties, each driving half of the cluster's inputs
+
+Every input is tied low and every output is left open. The spare flops hang
+on ``clk``, so the tree builder reaches them and a later ECO finds a clocked
+flop. They stay out of the scan chains, and the floorplan check counts them
+apart. The spare gates and their tie nets are marked do-not-touch, so that
+repair neither removes nor resizes them. A flop is left free, because the
+tree builder must buffer its clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Cells
+     - Places
+   * - Engine
+     - 10
+     - 220, about 1% of the engine's cells
+     - The middle of the spine between the bank columns (16.7 to 64.5 um),
+       one cluster every tenth of the core height
+   * - Top
+     - 15
+     - 330, about 1% of the top's cells
+     - The center column between the engines (86.3 to 202.3 um), at 30% and
+       70% of its width by turns, one cluster every fifteenth of the core
+       height, moved out of the sensor halo by legalization
+
+The clusters are placed by query, between the macros whose master the
+settings name (``fakeram_256x128`` in the engine, ``tmu_engine`` at the top),
+so they follow any change of the floorplan. Names are ``spare_C_N`` for the
+cells and ``spare_C_tie_N`` for the ties of cluster ``C``.
+
+Decap fills the row gaps at both levels. Before detailed routing the
+detailed-route stage fills every gap with the widest of ``DECAPx10``,
+``DECAPx6``, ``DECAPx4``, ``DECAPx2`` and ``DECAPx1`` that fits, and with
+filler cells where no decap fits, so that the router sees the decap cells'
+M1 shapes. The kit's DRC deck is run on the result by sign-off at both
+levels.
 
 Scan
 ====
@@ -541,19 +621,19 @@ and inverter pairs into some links, which leave the chains whole.
    * - Top 0
      - ``clk``
      - Top flops, chains 0 and 1 of ``u_engine0``, chain 0 of ``u_engine2``
-     - 7,783
+     - 7,785
    * - Top 1
      - ``clk``
      - Top flops, chains 0 and 1 of ``u_engine1``, chain 1 of ``u_engine2``
-     - 7,783
+     - 7,785
    * - Top 2
      - ``clk``
      - Top flops, chains 0 and 1 of ``u_engine3``
-     - 7,782
+     - 7,784
    * - Top 3
      - ``apb_pclk``
      - APB-domain flops
-     - 80
+     - 82
 
 Results
 =======
@@ -576,35 +656,38 @@ routed timing views, so paths inside the engines are not part of its figures.
      - Utilization
    * - Engine
      - Detailed placement, ideal clocks
-     - +101.7 ps
+     - +105.8 ps
      -
-     - 3,332.1 um2
+     - 3,377 um2
      - 53.7%
    * - Engine
      - Final, extracted
-     - +51.8 ps
-     - +13.5 ps
-     - 3,423.3 um2
-     - 54.3%
+     - +47.6 ps
+     - +12.5 ps
+     - 3,458 um2
+     - 54.2%
    * - Top
      - Detailed placement, ideal clocks
-     - +10.4 ps
+     - -7.0 ps
      -
-     - 6,385.1 um2
-     - 64.1%
+     - 6,318 um2
+     - 64.0%
    * - Top
      - Final, extracted
-     - +74.3 ps
-     - +12.2 ps
-     - 6,596.4 um2
-     - 64.2%
+     - +39.7 ps
+     - +9.8 ps
+     - 6,464 um2
+     - 64.0%
 
-Cell area counts the standard cells and taps, not the fillers. Hold repair
-adds about 1,550 delay cells and buffers to the engine and 2,450 to the top.
-Nine in ten of them lie on the scan links, where a flop's output reaches the
-next flop's scan input through a short wire, and 46 on the bank inputs. The sign-off timing of the routed engine
-gives +60.6 ps of setup slack at SS and +13.2 ps of hold slack at FF, with
-161 ps of clock latency, 13.3 ps of skew and 28.8 ps of clock slew.
+Cell area counts the standard cells, taps and spare cells, not the decap and
+filler cells, and the figures are the flow's own reports of the layout built
+at the commit that added the spare cells. Hold repair inserts 1,434 delay
+cells and buffers into the engine and 2,179 into the top. Most of them lie on
+the scan links, where a flop's output reaches the next flop's scan input
+through a short wire, and some on the bank inputs. The top's setup slack at
+detailed placement is taken with ideal clocks and a placement estimate, and
+the repair after the tree recovers it. The sign-off timing of the routed
+levels is given in the README with its run.
 
 The global route of the engine uses 24% of the tracks of M2 to M5 and that of
 the top 7% of M2 to M7, both with 10% of each layer held back for the detailed

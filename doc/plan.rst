@@ -339,7 +339,8 @@ Match engine
 Each engine holds four 256x128 banks, ``WALKERS`` walkers, a 1,024-bit
 free-entry map and the list update logic. ``WALKERS`` may be 4 to 8. The
 module default is 5, the count that brought the first synthesis of the engine
-nearest its planned 22,000 cells (20,730 cells with 5 walkers, 23,601 with 6).
+nearest the first estimate of 22,000 cells. Section *Size* gives the planned
+size that replaced it.
 Five walkers compare 5/3 entries a cycle. The bins of an engine are those with ``bin[1:0]`` equal to its number.
 
 A walker issues a bank read, the bank wrapper captures the word one cycle
@@ -498,6 +499,96 @@ and their list words are written.
 
 The sensor is supplied by its own net ``VDDS`` at core voltage, from its own
 bump, and never tied to ``VDD``. ``VSS`` is the core ground.
+
+Size
+====
+
+The first estimate was 22,000 cells an engine and 14,000 at the top, about
+102,000 for the unit. The planned size below replaces it with the measured
+netlists. Nothing was added or left out to meet either figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells, synthesized
+     - Registers
+     - Basis
+   * - Engine
+     - 20,730
+     - 3,914
+     - Five walkers (23,601 cells with six), the 1,024-bit free map and the
+       bank crossbar
+   * - Top
+     - 29,631
+     - 7,786
+     - The storage below, which the first estimate left out
+
+The top's registers are mostly storage that the pipeline needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Storage
+     - Registers
+     - Why it has this size
+   * - Result queues of the merge
+     - 2,760
+     - Four engines, six slots of 115 bits. A slot is reserved at the
+       head-table read and freed only when its result leaves the queue, so
+       that no result is dropped under back-pressure. A walker is freed at
+       its write-back, which can come while its result still waits up to
+       three cycles for its turn in the merge's round robin. The sixth slot
+       lets the freed walker start a new walk in that time, so six slots
+       serve five walkers without a stall.
+   * - Order windows
+     - 2,080
+     - Four engines, four waiting requests of 130 bits (key and flags 70,
+       payload 48, bin 9, kind and state 3)
+   * - Head-table write-back storage
+     - 1,280
+     - Two list words of 31 bits and their valid bits for each of the 20
+       walkers, reserved with the walker, so that no engine waits to respond
+   * - Front skid buffers
+     - 512
+     - Two-entry skid buffers of about 128 bits on the header and the post
+       ports, so that ``hdr_ready`` and ``post_ready`` come from registers
+   * - Other
+     - 1,154
+     - In-flight bins and credits, dispatch register, write stages, result
+       register, APB bridge, counters and synchronizers
+
+After routing, the unit holds 136,516 cells, not counting taps, decap and
+filler, against the first estimate of 102,000:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Logic, port buffers, clock tree and spares
+     - Hold cells
+     - Other repair cells
+     - Total
+   * - Engine, each of four
+     - 20,425
+     - 1,616
+     - 1,747
+     - 23,788
+   * - Top
+     - 30,434
+     - 2,538
+     - 8,392
+     - 41,364
+   * - Unit
+     - 112,134
+     - 9,002
+     - 15,380
+     - 136,516
+
+The figures come from the layout built at the commit that added the spare
+cells, counted by instance name in the final netlists. Hold cells are the
+delay cells and buffers of hold repair, and other repair cells the buffers
+that setup, slew, load and wire-length repair inserted.
 
 Modules
 =======

@@ -5,8 +5,9 @@ The design was signed off twice on a new machine, first unchanged and then
 with a bench that catches the engine's last two surviving mutants. Both
 times ``make signoff`` ran ``signoff run signoff/engine.toml``, then
 ``signoff run signoff/tmu.toml`` and the own checks, from a build folder
-that ``make layout`` had filled from empty. The layout is that of commit
-``7a79e3f`` in both runs, because no RTL, constraint or flow file changed.
+that ``make layout`` had filled from empty. Both layouts were built at commit
+``036f211``, and the second run's commit ``80cd89c`` changes only the bench,
+so the layout is the same in both runs.
 The SRAM timing views are typical only, so the timing and power figures
 that rest on them are estimates.
 

@@ -164,7 +164,7 @@ Own checks on this layout
 =========================
 
 ``make check-flat-timing check-scan-flush check-xprop check-slvt
-check-halo`` passed on the layout of commit ``7a79e3f``: flat setup
+check-halo`` passed on the layout that ``make layout`` builds at commit ``036f211``: flat setup
 +76.4 ps (func, SS) and hold +6.8 ps (FF), four chains of 7,783, 7,783,
 7,782 and 80 flushed, no unknown control output in 6,001 core and 1,280 APB
 samples, SLVT 1.1% of the unit's cells, and a clean halo. ``make
