@@ -41,8 +41,8 @@ foreach engine $::env(ENGINES) {
   read_spef -path $engine $::env(ENGINE_SPEF)
 }
 
-# A driver without parasitics fails the run, but for the unused second outputs of the
-# adder cells, which drive no net in the layout.
+# A driver without parasitics fails the run, but for outputs that drive no net in the
+# layout, such as the unused second outputs of adder cells and the open spare outputs.
 tee -quiet -variable annotation {report_parasitic_annotation -report_unannotated}
 set missing {}
 set unloaded 0
@@ -56,8 +56,8 @@ foreach line [split $annotation "\n"] {
     set pin [get_ports -quiet $name]
   }
   set net [get_nets -quiet -of_objects $pin]
-  if {[llength $net] && ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]] &&
-      ![llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+  if {![llength $net] || (![llength [get_pins -quiet -of_objects $net -filter "direction == input"]] &&
+      ![llength [get_ports -quiet -of_objects $net -filter "direction == output"]])} {
     incr unloaded
     continue
   }
