@@ -110,3 +110,20 @@ reason = "address, write flag and data of a core-register access, held from the 
 scheme = "qualified"
 from = ["u_regs.core_rdata", "u_regs.core_refused"]
 reason = "the core's answer, held from the acknowledge until the request falls and captured only under the synchronized acknowledge"
+
+# Own checks, each seen to fail on a planted fault
+# A buffer placed inside the sensor halo
+[[fault]]
+name = "halo_cell"
+build = "make -f tests/faults/faults.mk build/faults/halo_cell.odb"
+command = "make check-halo CHECK_TOP_DB=build/faults/halo_cell.odb"
+says = "sensor_halo: 1 instances inside the halo"
+needs = ["build/tmu/layout/final.odb"]
+
+# An output net routed across the sensor on M4
+[[fault]]
+name = "halo_wire"
+build = "make -f tests/faults/faults.mk build/faults/halo_wire.odb"
+command = "make check-halo CHECK_TOP_DB=build/faults/halo_wire.odb"
+says = ", 1 other shapes over the sensor or halo"
+needs = ["build/tmu/layout/final.odb"]
