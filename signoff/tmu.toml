@@ -127,3 +127,11 @@ build = "make -f tests/faults/faults.mk build/faults/halo_wire.odb"
 command = "make check-halo CHECK_TOP_DB=build/faults/halo_wire.odb"
 says = ", 1 other shapes over the sensor or halo"
 needs = ["build/tmu/layout/final.odb"]
+
+# Every RVT cell of the engine made SLVT, which the four copies carry past the share
+[[fault]]
+name = "slvt_engine"
+build = "python3 tests/faults/slvt_engine.py build/engine/layout/final.v build/faults/slvt_engine.v"
+command = "make check-slvt CHECK_ENGINE_NETLIST=build/faults/slvt_engine.v"
+says = "vt_share: FAIL, SLVT"
+needs = ["build/tmu/layout/final.v", "build/engine/layout/final.v"]
