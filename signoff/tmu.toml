@@ -135,3 +135,11 @@ build = "python3 tests/faults/slvt_engine.py build/engine/layout/final.v build/f
 command = "make check-slvt CHECK_ENGINE_NETLIST=build/faults/slvt_engine.v"
 says = "vt_share: FAIL, SLVT"
 needs = ["build/tmu/layout/final.v", "build/engine/layout/final.v"]
+
+# The scan input of one flop of the top left open
+[[fault]]
+name = "cut_scan_link"
+build = "python3 tests/faults/cut_scan_link.py build/tmu/layout/final.v build/faults/cut_scan_link.v"
+command = "make check-scan-flush CHECK_TOP_NETLIST=build/faults/cut_scan_link.v"
+says = "bits wrong"
+needs = ["build/tmu/layout/final.v", "build/engine/layout/final.v"]
