@@ -143,3 +143,11 @@ build = "python3 tests/faults/cut_scan_link.py build/tmu/layout/final.v build/fa
 command = "make check-scan-flush CHECK_TOP_NETLIST=build/faults/cut_scan_link.v"
 says = "bits wrong"
 needs = ["build/tmu/layout/final.v", "build/engine/layout/final.v"]
+
+# The engine's wires three times heavier, seen only by the flat timing of both levels
+[[fault]]
+name = "heavy_engine_wires"
+build = "python3 tests/faults/heavy_engine_wires.py build/engine/layout/final.spef build/faults/heavy_engine.spef"
+command = "make check-flat-timing CHECK_ENGINE_SPEF=build/faults/heavy_engine.spef"
+says = "flat_timing: func SS FAIL"
+needs = ["build/tmu/layout/final.v", "build/engine/layout/final.v", "build/tmu/layout/final.spef", "build/engine/layout/final.spef"]
