@@ -151,3 +151,10 @@ build = "python3 tests/faults/heavy_engine_wires.py build/engine/layout/final.sp
 command = "make check-flat-timing CHECK_ENGINE_SPEF=build/faults/heavy_engine.spef"
 says = "flat_timing: func SS FAIL"
 needs = ["build/tmu/layout/final.v", "build/engine/layout/final.v", "build/tmu/layout/final.spef", "build/engine/layout/final.spef"]
+
+# The valid flags of the front's request slots without reset
+[[fault]]
+name = "front_valid_reset"
+patch = "tests/faults/front_valid_reset.patch"
+command = "make check-xprop"
+says = "xprop: hdr_ready is x at"
