@@ -111,44 +111,44 @@ scheme = "qualified"
 from = ["u_regs.core_rdata", "u_regs.core_refused"]
 reason = "the core's answer, held from the acknowledge until the request falls and captured only under the synchronized acknowledge"
 
-# Own checks, each seen to fail on a planted fault
+# Own checks, each seen to fail on a fault planted in the files that it reads
 # A buffer placed inside the sensor halo
 [[fault]]
 name = "halo_cell"
-build = "make -f tests/faults/faults.mk build/faults/halo_cell.odb"
-command = "make check-halo CHECK_TOP_DB=build/faults/halo_cell.odb"
+build = "make -f tests/faults/faults.mk halo_cell"
+command = "make check-halo"
 says = "sensor_halo: 1 instances inside the halo"
 needs = ["build/tmu/layout/final.odb"]
 
 # An output net routed across the sensor on M4
 [[fault]]
 name = "halo_wire"
-build = "make -f tests/faults/faults.mk build/faults/halo_wire.odb"
-command = "make check-halo CHECK_TOP_DB=build/faults/halo_wire.odb"
+build = "make -f tests/faults/faults.mk halo_wire"
+command = "make check-halo"
 says = ", 1 other shapes over the sensor or halo"
 needs = ["build/tmu/layout/final.odb"]
 
 # Every RVT cell of the engine made SLVT, which the four copies carry past the share
 [[fault]]
 name = "slvt_engine"
-build = "python3 tests/faults/slvt_engine.py build/engine/layout/final.v build/faults/slvt_engine.v"
-command = "make check-slvt CHECK_ENGINE_NETLIST=build/faults/slvt_engine.v"
+build = "python3 tests/faults/slvt_engine.py build/engine/layout/final.v"
+command = "make check-slvt"
 says = "vt_share: FAIL, SLVT"
 needs = ["build/tmu/layout/final.v", "build/engine/layout/final.v"]
 
 # The scan input of one flop of the top left open
 [[fault]]
 name = "cut_scan_link"
-build = "python3 tests/faults/cut_scan_link.py build/tmu/layout/final.v build/faults/cut_scan_link.v"
-command = "make check-scan-flush CHECK_TOP_NETLIST=build/faults/cut_scan_link.v"
+build = "python3 tests/faults/cut_scan_link.py build/tmu/layout/final.v"
+command = "make check-scan-flush"
 says = "bits wrong"
 needs = ["build/tmu/layout/final.v", "build/engine/layout/final.v"]
 
 # The engine's wires three times heavier, seen only by the flat timing of both levels
 [[fault]]
 name = "heavy_engine_wires"
-build = "python3 tests/faults/heavy_engine_wires.py build/engine/layout/final.spef build/faults/heavy_engine.spef"
-command = "make check-flat-timing CHECK_ENGINE_SPEF=build/faults/heavy_engine.spef"
+build = "python3 tests/faults/heavy_engine_wires.py build/engine/layout/final.spef"
+command = "make check-flat-timing"
 says = "flat_timing: func SS FAIL"
 needs = ["build/tmu/layout/final.v", "build/engine/layout/final.v", "build/tmu/layout/final.spef", "build/engine/layout/final.spef"]
 

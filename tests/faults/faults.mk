@@ -1,11 +1,13 @@
-# Damaged copies of the routed top for the fault runs
+# Halo faults in the routed top
 
 include tools/tools.mk
 
-.PHONY: FORCE
+.PHONY: halo_cell halo_wire
 
-# a copy of the top's database with one of the halo faults
-build/faults/halo_%.odb: tests/faults/halo_%.tcl FORCE
-	@mkdir -p $(@D)
-	@DB_IN=build/tmu/layout/final.odb DB_OUT=$@ $(PNR) $< > $(@:.odb=.log) 2>&1 || { tail -20 $(@:.odb=.log); exit 1; }
-	@grep '^halo_' $(@:.odb=.log)
+TOP_DB ?= build/tmu/layout/final.odb
+
+# damage the database in place, in the copy that the fault run makes
+halo_cell halo_wire:
+	@log=$(dir $(TOP_DB))$@.log; \
+	DB=$(TOP_DB) $(PNR) tests/faults/$@.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	grep '^halo_' $$log

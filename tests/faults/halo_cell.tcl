@@ -1,6 +1,6 @@
 # Deliberate test bug: a buffer placed in the sensor halo of the routed top
 
-read_db $::env(DB_IN)
+read_db $::env(DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -24,4 +24,4 @@ $cell setLocation [expr {[$box xMax] + $dbu}] [expr {[$box yMin] + $dbu}]
 $cell setPlacementStatus PLACED
 puts "halo_cell: [$cell getName] placed beside [$sensor getName]"
 
-write_db $::env(DB_OUT)
+write_db $::env(DB)

@@ -1,6 +1,6 @@
 # Deliberate test bug: a foreign signal wire across the sensor halo of the routed top
 
-read_db $::env(DB_IN)
+read_db $::env(DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -44,4 +44,4 @@ $encoder end
 odb::dbNet_destroy $spare
 puts "halo_wire: [$net getName] routed across [$sensor getName] on M4"
 
-write_db $::env(DB_OUT)
+write_db $::env(DB)

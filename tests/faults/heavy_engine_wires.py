@@ -1,18 +1,18 @@
 #!/usr/bin/env python3
 # Deliberate test bug: every wire of the engine three times heavier
 
-import os
 import sys
 
 FACTOR = 3.0
 
 # scale each net's total and every ground and coupling capacitance
-source, target = sys.argv[1:3]
-os.makedirs(os.path.dirname(target) or ".", exist_ok=True)
+path = sys.argv[1]
+with open(path) as reader:
+    lines = reader.readlines()
 nets = 0
 in_caps = False
-with open(source) as reader, open(target, "w") as writer:
-    for line in reader:
+with open(path, "w") as writer:
+    for line in lines:
         fields = line.split()
         if line.startswith("*D_NET"):
             nets += 1
@@ -27,5 +27,5 @@ with open(source) as reader, open(target, "w") as writer:
             line = " ".join(fields) + "\n"
         writer.write(line)
 if not nets:
-    sys.exit(f"heavy_engine_wires: no nets in {source}")
-print(f"heavy_engine_wires: {nets} nets of {source} with {FACTOR:g} times their capacitance in {target}")
+    sys.exit(f"heavy_engine_wires: no nets in {path}")
+print(f"heavy_engine_wires: {nets} nets of {path} with {FACTOR:g} times their capacitance")
