@@ -72,3 +72,11 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# Own checks, each seen to fail on a fault planted in the files that it reads
+# A port of the placed engine moved off the east edge
+[[fault]]
+name = "engine_port_off_edge"
+build = "python3 tests/faults/move_port.py build/engine/layout/5_detail.def"
+command = "make layout-check"
+says = "FAIL pin sides"
