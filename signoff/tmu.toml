@@ -128,6 +128,13 @@ command = "make check-halo"
 says = ", 1 other shapes over the sensor or halo"
 needs = ["build/tmu/layout/final.odb"]
 
+# The engine's latest sinks 120 ps later in its slow-corner clock report, which the top's report adds in
+[[fault]]
+name = "late_engine_branch"
+build = "python3 tests/faults/late_engine_branch.py build/engine/layout/clock_ss.json"
+command = "make layout-clocks"
+says = "FAIL clk: skew"
+
 # Every RVT cell of the engine made SLVT, which the four copies carry past the share
 [[fault]]
 name = "slvt_engine"
