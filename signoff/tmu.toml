@@ -165,3 +165,10 @@ name = "front_valid_reset"
 patch = "tests/faults/front_valid_reset.patch"
 command = "make check-xprop"
 says = "xprop: hdr_ready is x at"
+
+# A port of the routed top moved to the opposite edge
+[[fault]]
+name = "top_port_off_edge"
+build = "python3 tests/faults/move_port.py build/tmu/layout/final.def"
+command = "make layout-check-routed"
+says = "FAIL pin sides"
