@@ -143,7 +143,7 @@ command = "make check-slvt"
 says = "vt_share: FAIL, SLVT"
 needs = ["build/tmu/layout/final.v", "build/engine/layout/final.v"]
 
-# The scan input of one flop of the top left open
+# One scan link between two flops of the top left open
 [[fault]]
 name = "cut_scan_link"
 build = "python3 tests/faults/cut_scan_link.py build/tmu/layout/final.v"
