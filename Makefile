@@ -167,21 +167,4 @@ signoff:
 
 FORCE:
 
-# hand-off views of both levels, collected from the routed layouts
-HANDOFF := $(BUILD)/handoff
-HANDOFF_ENGINE := $(BUILD)/engine/final.gds $(BUILD)/engine/layout/final.v $(BUILD)/engine/layout/final.spef \
-  $(BUILD)/engine/views/tmu_engine.lef $(foreach corner,ss tt ff,$(BUILD)/engine/views/tmu_engine_$(corner).lib) \
-  constraints/engine.sdc constraints/engine_shift.sdc constraints/scan_off.sdc
-HANDOFF_TMU := $(BUILD)/tmu/final.gds $(BUILD)/tmu/layout/final.v $(BUILD)/tmu/layout/final.spef \
-  $(BUILD)/tmu/views/tmu.lef $(foreach corner,ss tt ff,$(BUILD)/tmu/views/tmu_$(corner).lib) \
-  constraints/tmu.sdc constraints/tmu_shift.sdc constraints/scan_off.sdc
-HANDOFF_SENSOR := views/pvt_sensor/pvt_sensor.lef $(wildcard views/pvt_sensor/pvt_sensor_*.lib) views/pvt_sensor/pvt_sensor.v
-
-.PHONY: handoff
-handoff: layout
-	@rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)/engine $(HANDOFF)/tmu $(HANDOFF)/pvt_sensor
-	cp $(HANDOFF_ENGINE) $(HANDOFF)/engine/
-	cp $(HANDOFF_TMU) $(HANDOFF)/tmu/
-	cp $(HANDOFF_SENSOR) $(HANDOFF)/pvt_sensor/
-	@echo "handoff: views in $(HANDOFF)"
+include flow/handoff.mk
