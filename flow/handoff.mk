@@ -98,7 +98,80 @@ $(HANDOFF)/manifest.json: $(HANDOFF_FILES) flow/handoff_manifest.py FORCE
 	  --run engine $(SIGNOFF_OUT)/engine/report.json --run tmu $(SIGNOFF_OUT)/tmu/report.json \
 	  --judge engine engine --judge tmu tmu --judge pvt_sensor tmu $(HANDOFF_SOURCES)
 
-.PHONY: handoff
+.PHONY: handoff handoff-check handoff-check-files handoff-check-supplies handoff-check-timing handoff-check-liberty \
+  handoff-check-layout
 
 handoff: $(HANDOFF)/manifest.json
 	@echo "handoff: $(words $(HANDOFF_FILES)) views and the manifest in $(HANDOFF)"
+
+# Read-back checks of the hand-off, each view as a receiving team would read it. Every check
+# runs, and the hand-off fails if one did.
+HANDOFF_CHECK_STEPS := handoff-check-files handoff-check-supplies handoff-check-timing handoff-check-liberty handoff-check-layout
+
+handoff-check:
+	@failed=0; for step in $(HANDOFF_CHECK_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || { echo "handoff-check: $$step failed"; failed=1; }; \
+	done; \
+	if [ $$failed = 0 ]; then echo "handoff-check: PASS"; else echo "handoff-check: FAIL"; exit 1; fi
+
+handoff-check-files:
+	$(LAYOUT_PYTHON) scripts/handoff_files.py $(HANDOFF)
+
+handoff-check-supplies:
+	$(LAYOUT_PYTHON) scripts/handoff_supplies.py $(HANDOFF)/engine/tmu_engine_pg.v --top tmu_engine $(engine_SUPPLIES)
+	$(LAYOUT_PYTHON) scripts/handoff_supplies.py $(HANDOFF)/tmu/tmu_pg.v --top tmu $(tmu_SUPPLIES)
+
+STA ?= sta
+
+# Run a read-back session into its log and print its findings. A session that stops
+# early fails with a line of its own: $(1) log, $(2) what it reads, $(3) command
+read_back = mkdir -p $(HANDOFF_LOGS); status=0; $(3) > $(1) 2>&1 || status=$$?; grep '^handoff-check:' $(1) || true; \
+  if [ $$status != 0 ]; then tail -3 $(1) | grep -v '^handoff-check:' || true; \
+    echo "handoff-check: $(2) FAIL, see $(1)"; exit 1; fi
+
+# Timing of each level, mode and corner from the hand-off netlist, Liberty, SPEF and
+# constraints in OpenSTA, against the signed-off slacks. The functional mode reads the
+# netlist with supply pins, the shift mode the plain one. The top takes the engine's and
+# the sensor's views from the hand-off.
+engine_TIMING_LIBS = $(abspath $(BANK_LIB))
+tmu_TIMING_LIBS = $(abspath $(TABLE_LIB) $(HANDOFF)/pvt_sensor/pvt_sensor_%.lib $(HANDOFF)/engine/tmu_engine_%.lib)
+func_NETLIST := _pg.v
+shift_NETLIST := .v
+HANDOFF_TIMING :=
+
+# $(1) level, $(2) mode, $(3) corner
+define handoff_timing
+HANDOFF_TIMING += handoff-timing-$(1)-$(2)-$(call upper,$(3))
+.PHONY: handoff-timing-$(1)-$(2)-$(call upper,$(3))
+handoff-timing-$(1)-$(2)-$(call upper,$(3)):
+	@$$(call read_back,$(HANDOFF_LOGS)/timing_$(1)_$(2)_$(3).log,$(1) $(2) $(call upper,$(3)) timing,\
+	  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(CURDIR)/flow CORNER=$(call upper,$(3)) MODE=$(2) LEVEL=$(1) TOP=$($(1)_TOP) \
+	  NETLIST=$(HANDOFF)/$(1)/$($(1)_TOP)$($(2)_NETLIST) SPEF=$(HANDOFF)/$(1)/$($(1)_TOP)_$(3).spef \
+	  SDC=$(HANDOFF)/$(1)/$($(1)_TOP)_$(2)_$(3).sdc REPORT=$(SIGNOFF_OUT)/$(1)/report.json MACRO_LIBS="$($(1)_TIMING_LIBS)" \
+	  $(STA) -no_splash -threads 1 -exit scripts/handoff_timing.tcl)
+endef
+$(foreach level,engine tmu,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_timing,$(level),$(mode),$(corner))))))
+
+# Three sessions at a time, each on one thread.
+handoff-check-timing:
+	@$(MAKE) --no-print-directory -j3 --output-sync=target $(HANDOFF_TIMING)
+
+# each level's own Liberty and the sensor's against their netlist's ports, at every corner
+handoff_liberty = $(call read_back,$(HANDOFF_LOGS)/liberty_$(1).log,$(1) Liberty,\
+  TOP=$(1) NETLIST=$(2) VIEWS="$(3)" $(STA) -no_splash -threads 1 -exit scripts/handoff_liberty.tcl)
+
+handoff-check-liberty:
+	@$(call handoff_liberty,tmu_engine,$(HANDOFF)/engine/tmu_engine.v,$(HANDOFF_CORNERS:%=$(HANDOFF)/engine/tmu_engine_%.lib))
+	@$(call handoff_liberty,tmu,$(HANDOFF)/tmu/tmu.v,$(HANDOFF_CORNERS:%=$(HANDOFF)/tmu/tmu_%.lib))
+	@$(call handoff_liberty,pvt_sensor,$(HANDOFF)/pvt_sensor/pvt_sensor.v,$(HANDOFF_CORNERS:%=$(HANDOFF)/pvt_sensor/pvt_sensor_%.lib))
+
+# LEF and GDS of each level against its DEF, and the sensor's LEF against its stub and Liberty
+handoff_layout = $(LAYOUT_PYTHON) scripts/handoff_layout.py --technology $(LAYER_MAP) --tech-lef $(TECH_LEF)
+
+handoff-check-layout:
+	$(handoff_layout) --top tmu_engine --lef $(HANDOFF)/engine/tmu_engine.lef --def $(HANDOFF)/engine/tmu_engine.def \
+	  --gds $(HANDOFF)/engine/tmu_engine.gds
+	$(handoff_layout) --top tmu --lef $(HANDOFF)/tmu/tmu.lef --def $(HANDOFF)/tmu/tmu.def --gds $(HANDOFF)/tmu/tmu.gds
+	$(handoff_layout) --top pvt_sensor --lef $(HANDOFF)/pvt_sensor/pvt_sensor.lef --stub $(HANDOFF)/pvt_sensor/pvt_sensor.v \
+	  --supplies VDDS VSS --lib $(HANDOFF_CORNERS:%=$(HANDOFF)/pvt_sensor/pvt_sensor_%.lib)
