@@ -60,3 +60,46 @@ inverting at every stage because the scan flops have only an inverted
 output. Chains 0 to 2 are on ``clk`` and thread the engines' chains, chain 3
 is on ``apb_pclk``. The six flops with an asynchronous clear, in the reset
 synchronizers, are on no chain.
+
+Rebuilding and checking the hand-off
+====================================
+
+``make handoff`` collects the views from the signed-off layouts in
+``build/`` and never reruns a layout stage. It stops when a view is missing,
+when a sign-off report in ``build/signoff/`` does not say ``PASS``, or when a
+file that a report lists has changed since that sign-off. Each level's folder
+holds these files, named after its top (``tmu`` or ``tmu_engine``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``TOP.gds``, ``TOP.def``, ``TOP.lef``
+     - Layout, routed DEF and abstract
+   * - ``TOP.v``, ``TOP_pg.v``
+     - Routed netlist, without and with supply pins
+   * - ``TOP_ss.lib``, ``TOP_tt.lib``, ``TOP_ff.lib``
+     - Timing views
+   * - ``TOP_ss.spef``, ``TOP_tt.spef``, ``TOP_ff.spef``
+     - The extraction that sign-off timed at each corner
+   * - ``TOP_func_ss.sdc`` to ``TOP_shift_ff.sdc``
+     - Constraints of each mode at each corner
+   * - ``TOP_budgets.csv``
+     - Delays outside the ports in each mode
+
+The constraints are written by ``flow/handoff_sdc.tcl`` on the routed level
+and source no other file. Each port delay names as its ``-reference_pin`` the
+register nearest the mean clock arrival of that corner, and the header states
+that arrival. In ``TOP_pg.v`` the sensor is on ``VDDS`` alone. ``pvt_sensor/``
+holds the sensor's LEF, Liberty and stub, and ``manifest.json`` gives the
+SHA-256 of every file, the commit and the sign-off run that judged it.
+
+``make handoff-check`` reads every view back and ends with
+``handoff-check: PASS`` or ``FAIL``. It compares the files with the manifest,
+times both levels in both modes at every corner in OpenSTA from the hand-off
+files alone and compares the worst slacks and the stated arrivals with the
+sign-off report, within 2% of the clock period. It also holds the Liberty
+views to the netlist's ports and the LEF and GDS to the DEF in KLayout. It
+takes about four minutes. ``tests/faults/handoff_damage.sh`` damages one view
+at a time in a scratch copy and shows that its check fails.
