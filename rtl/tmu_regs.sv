@@ -214,12 +214,18 @@ module tmu_regs (
     apb_prdata = local_rdata;
     if (select_core) begin
       apb_pslverr = ~core_reset_apb_n | (answered & answer_refused);
-      apb_prdata = (answered & ~answer_refused) ? answer_rdata : 32'd0;
+      apb_prdata = answered ? answer_rdata : 32'd0;
     end else if (!select_local) begin
       apb_pslverr = 1'b1;
     end
     if (!(apb_rst_n & access)) begin
       apb_pslverr = 1'b0;
+    end
+
+    // A core reset can refuse an access in the cycle in which its answer
+    // arrives, so the read data is cleared by the error itself.
+    if (apb_pslverr) begin
+      apb_prdata = 32'd0;
     end
   end
 
