@@ -3,7 +3,8 @@ Integration notes
 
 The Clearwater-TMU is delivered as one routed block, ``tmu``, with the
 hardened partition ``engine`` placed four times inside it. ``make handoff``
-rebuilds both levels and collects their views under ``build/handoff/``.
+collects the views of both signed-off levels under ``build/handoff/``, and
+``make handoff-check`` reads them back.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +40,8 @@ shift both run at 100 MHz with ``scan_en`` at 1. ``rst_n`` and
 ready for about 2,052 cycles while the head tables are cleared.
 
 The port budgets count from the mean clock arrival at the unit's registers,
-which is about 346 ps after the ``clk`` pin at SS in the routed top. Your
+which the hand-off SDC of each mode and corner states in its header (about
+373 ps after the ``clk`` pin at SS in the routed top of the fifth sign-off). Your
 receive pipeline and DMA engine should take their clocks with the same
 insertion delay, and no more than 595 ps.
 
