@@ -52,12 +52,13 @@ ENGINE_MACRO_LIBS := $(BANK_LIB)
 TMU_MACRO_LEFS = $(TABLE_LEF) $(SENSOR_LEF) $(ENGINE_LEF)
 TMU_MACRO_LIBS = $(TABLE_LIB) $(SENSOR_LIB) $(ENGINE_LIB)
 
-# run one stage script with the level's settings: $(1) script, $(2) more settings, $(3) log suffix
+# run one stage script with the level's settings: $(1) script, $(2) more settings, $(3) log suffix,
+# $(4) output folder if not the layout's
 engine_run = echo "layout engine: $(1) $(2)" && PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(CURDIR)/flow \
   SETTINGS=$(CURDIR)/flow/engine_settings.tcl ROUTE_SETTINGS=$(CURDIR)/flow/engine_route_settings.tcl NETLIST=$(abspath $(ENGINE_NETLIST)) SDC=$(abspath $(ENGINE_SDC)) \
-  LAYOUT_DIR=$(CURDIR)/$(ENGINE_LAYOUT) PLAN_TCL=$(CURDIR)/$(ENGINE_LAYOUT)/floorplan.tcl VIEWS_DIR=$(CURDIR)/$(ENGINE_VIEWS) \
+  LAYOUT_DIR=$(CURDIR)/$(or $(4),$(ENGINE_LAYOUT)) PLAN_TCL=$(CURDIR)/$(ENGINE_LAYOUT)/floorplan.tcl VIEWS_DIR=$(CURDIR)/$(ENGINE_VIEWS) \
   MACRO_LEFS="$(abspath $(ENGINE_MACRO_LEFS))" MACRO_LIBS="$(abspath $(ENGINE_MACRO_LIBS))" $(2) \
-  $(PNR) flow/$(1).tcl > $(ENGINE_LAYOUT)/$(1)$(3).log 2>&1 || { tail -20 $(ENGINE_LAYOUT)/$(1)$(3).log; exit 1; }
+  $(PNR) flow/$(1).tcl > $(or $(4),$(ENGINE_LAYOUT))/$(1)$(3).log 2>&1 || { tail -20 $(or $(4),$(ENGINE_LAYOUT))/$(1)$(3).log; exit 1; }
 
 tmu_run = echo "layout tmu: $(1) $(2)" && PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(CURDIR)/flow \
   SETTINGS=$(CURDIR)/flow/tmu_settings.tcl ROUTE_SETTINGS=$(CURDIR)/flow/tmu_route_settings.tcl NETLIST=$(abspath $(TMU_NETLIST)) SDC=$(abspath $(TMU_SDC)) \
@@ -133,6 +134,31 @@ $(ENGINE_GDS).sha256: FORCE $(ENGINE_LAYOUT)/final.def
 
 $(ENGINE_GDS): $(ENGINE_GDS).sha256
 	@$(call gds_stream,$(ENGINE_LAYOUT)/final.def,$@,$(BANK_LEF),,fakeram_256x128)
+
+# Metal-only ECO of the released engine: the change list ECO_CHANGES maps new gates onto
+# spares of the routed database ECO_START, and only the touched nets are routed again. The
+# start is read as it stands and never rebuilt from here.
+ENGINE_ECO := build/engine/eco
+ECO_START ?= $(ENGINE_LAYOUT)/final.odb
+ECO_CHANGES ?= flow/engine_eco_changes.tcl
+ECO_OUTPUTS := final.odb final.def final.v final.spef final_timing.rpt final_failing.rpt rerouted_nets.txt
+
+.PHONY: eco-engine
+eco-engine: $(addprefix $(ENGINE_ECO)/,$(ECO_OUTPUTS)) $(ENGINE_ECO)/final.gds
+
+$(ENGINE_ECO)/eco.sha256: FORCE $(ECO_CHANGES) flow/eco.tcl flow/eco_edits.tcl $(call layout_common,engine,ENGINE,SS TT FF)
+	@test -f $(ECO_START) || { echo "eco: no start database $(ECO_START)"; exit 1; }
+	$(call stamp,$(ECO_START) $(ECO_CHANGES) flow/eco.tcl flow/eco_edits.tcl flow/engine_route_settings.tcl \
+	  $(call layout_common,engine,ENGINE,SS TT FF),eco)
+
+$(addprefix $(ENGINE_ECO)/,$(ECO_OUTPUTS)) &: $(ENGINE_ECO)/eco.sha256
+	@$(call engine_run,eco,ECO_START=$(abspath $(ECO_START)) ECO_CHANGES=$(abspath $(ECO_CHANGES)),,$(ENGINE_ECO))
+
+$(ENGINE_ECO)/final.gds.sha256: FORCE $(ENGINE_ECO)/final.def
+	$(call stamp,$(ENGINE_ECO)/final.def flow/stream_gds.py $(LAYER_MAP) $(TECH_LEF) $(CELL_LEFS) $(CELL_GDS) $(BANK_LEF),gds)
+
+$(ENGINE_ECO)/final.gds: $(ENGINE_ECO)/final.gds.sha256
+	@$(call gds_stream,$(ENGINE_ECO)/final.def,$@,$(BANK_LEF),,fakeram_256x128)
 
 # Engine views for the top from the routed engine: the abstract, and each corner's timing
 # view in a session of its own, since a session with several corners gives every view the
