@@ -43,10 +43,14 @@ foreach name $eco_touched {
 puts "eco: [llength $eco_spares] spares used, [llength $eco_touched] nets touched, $destroyed wires destroyed"
 global_route -end_incremental -verbose
 
-# Route in detail around the standing wires. Antennas are cured by bridges
-# only, because a diode or repeater would change the cells.
+# route in detail around the standing wires, with the router's own options from its hook
+set eco_route_options {}
+if {[info exists ::env(TOOL_HOOKS)]} {
+  source $::env(TOOL_HOOKS)/eco/detail_route.tcl
+}
+puts "eco: detailed route options {$eco_route_options}"
 set violations $::env(LAYOUT_DIR)/final_drc.rpt
-detailed_route -output_drc $violations -bridge_antennas -verbose 1
+detailed_route -output_drc $violations -verbose 1 {*}$eco_route_options
 set left [route_violations $violations]
 if {$left} {
   stage_fail "$left routing violations left, see $violations"

@@ -146,9 +146,11 @@ ECO_OUTPUTS := final.odb final.def final.v final.spef final_timing.rpt final_fai
 .PHONY: eco-engine
 eco-engine: $(addprefix $(ENGINE_ECO)/,$(ECO_OUTPUTS)) $(ENGINE_ECO)/final.gds
 
-$(ENGINE_ECO)/eco.sha256: FORCE $(ECO_CHANGES) flow/eco.tcl flow/eco_edits.tcl $(call layout_common,engine,ENGINE,SS TT FF)
+ECO_HOOKS := $(wildcard tools/hooks/eco/*.tcl)
+
+$(ENGINE_ECO)/eco.sha256: FORCE $(ECO_CHANGES) flow/eco.tcl flow/eco_edits.tcl $(ECO_HOOKS) $(call layout_common,engine,ENGINE,SS TT FF)
 	@test -f $(ECO_START) || { echo "eco: no start database $(ECO_START)"; exit 1; }
-	$(call stamp,$(ECO_START) $(ECO_CHANGES) flow/eco.tcl flow/eco_edits.tcl flow/engine_route_settings.tcl \
+	$(call stamp,$(ECO_START) $(ECO_CHANGES) flow/eco.tcl flow/eco_edits.tcl flow/engine_route_settings.tcl $(ECO_HOOKS) \
 	  $(call layout_common,engine,ENGINE,SS TT FF),eco)
 
 $(addprefix $(ENGINE_ECO)/,$(ECO_OUTPUTS)) &: $(ENGINE_ECO)/eco.sha256
