@@ -129,6 +129,18 @@ proc move_load {name pin net_name} {
   puts "eco: $name/$pin from [expr {$old eq "NULL" ? "none" : [$old getName]}] to $net_name"
 }
 
+# Route nets anew with their pins as they are: reroute NET ...
+proc reroute {args} {
+  foreach name $args {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      stage_fail "eco: no net $name"
+    }
+    eco_touch $net
+    puts "eco: net $name to be routed anew"
+  }
+}
+
 # Fail on a touched net without exactly one driver, or without a load
 # unless it is a tie that the edits emptied.
 proc check_touched_nets {} {
