@@ -8,7 +8,7 @@ each level is derived by ``flow/floorplan.py`` from the synthesized netlist
 and the macro sizes, so the figures below follow the netlists and are printed
 again by every layout run. The figures given here are those of the current
 netlists, with the engine at 20,730 cells (five walkers) and the top at
-29,631 cells as synthesized.
+29,228 cells as synthesized.
 
 You build both levels from the floorplan to the GDS with ``make layout``,
 which also writes the engine's views for the top, the pictures, the clock
@@ -492,30 +492,29 @@ latencies of the engine's own report. The report fails on an insertion over
      -
      - 9.8 ps
    * - Top with the engines, SS
-     - 392.6 ps
-     - 328.9 to 350.2 ps
-     - 342.5 to 349.0 ps
-     - 352.9 to 366.7 ps
-     - 37.8 ps
+     - 392.4 ps
+     - 330.9 to 347.6 ps
+     - 338.6 to 341.7 ps
+     - 350.2 to 366.4 ps
+     - 35.5 ps
    * - Top with the engines, TT
-     - 287.5 ps
-     - 244.6 to 256.9 ps
-     - 252.2 to 256.3 ps
-     - 257.0 to 268.6 ps
-     - 24.0 ps
+     - 287.7 ps
+     - 242.6 to 259.5 ps
+     - 248.7 to 251.0 ps
+     - 254.4 to 268.6 ps
+     - 26.0 ps
    * - Top with the engines, FF
-     - 231.0 ps
-     - 198.6 to 206.6 ps
-     - 202.6 to 205.6 ps
-     - 204.6 to 215.9 ps
-     - 17.3 ps
+     - 231.4 ps
+     - 193.9 to 212.2 ps
+     - 199.0 to 200.9 ps
+     - 202.0 to 216.1 ps
+     - 22.2 ps
 
-The figures are those of the layout built at the commit that added the spare
-cells, as ``make layout-clocks`` printed them. The earliest top flops are the
-spare flops, which hang on the first leaves of the top's tree and set the
-low end of the top's range. The SRAMs are not ahead of their flops, so that
-share of the budget is unused. ``apb_pclk`` reaches its 87 sinks with
-166.8 ps of insertion and 4.4 ps of skew at SS.
+The figures are those of the layout built at the commit that cleared
+``PRDATA`` with ``PSLVERR``, as ``make layout-clocks`` printed them. The
+top's flop row includes its 30 spare flops. The SRAMs are not ahead of their
+flops, so that share of the budget is unused. ``apb_pclk`` reaches its 87
+sinks with 191.0 ps of insertion and 1.4 ps of skew at SS.
 
 Spare cells and decap
 =====================
@@ -668,21 +667,21 @@ routed timing views, so paths inside the engines are not part of its figures.
      - 54.2%
    * - Top
      - Detailed placement, ideal clocks
-     - -7.0 ps
+     - -15.1 ps
      -
-     - 6,318 um2
-     - 64.0%
+     - 6,281 um2
+     - 63.9%
    * - Top
      - Final, extracted
-     - +39.7 ps
-     - +9.8 ps
-     - 6,464 um2
+     - +52.3 ps
+     - +13.5 ps
+     - 6,363 um2
      - 64.0%
 
 Cell area counts the standard cells, taps and spare cells, not the decap and
 filler cells, and the figures are the flow's own reports of the layout built
-at the commit that added the spare cells. Hold repair inserts 1,434 delay
-cells and buffers into the engine and 2,179 into the top. Most of them lie on
+at the commit that cleared ``PRDATA`` with ``PSLVERR``. Hold repair inserts 1,434 delay
+cells and buffers into the engine and 2,007 into the top. Most of them lie on
 the scan links, where a flop's output reaches the next flop's scan input
 through a short wire, and some on the bank inputs. The top's setup slack at
 detailed placement is taken with ideal clocks and a placement estimate, and

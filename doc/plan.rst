@@ -520,7 +520,7 @@ netlists. Nothing was added or left out to meet either figure.
      - Five walkers (23,601 cells with six), the 1,024-bit free map and the
        bank crossbar
    * - Top
-     - 29,631
+     - 29,228
      - 7,786
      - The storage below, which the first estimate left out
 
@@ -558,7 +558,7 @@ The top's registers are mostly storage that the pipeline needs:
      - In-flight bins and credits, dispatch register, write stages, result
        register, APB bridge, counters and synchronizers
 
-After routing, the unit holds 136,516 cells, not counting taps, decap and
+After routing, the unit holds 135,903 cells, not counting taps, decap and
 filler, against the first estimate of 102,000:
 
 .. list-table::
@@ -575,18 +575,18 @@ filler, against the first estimate of 102,000:
      - 1,747
      - 23,788
    * - Top
-     - 30,434
-     - 2,538
-     - 8,392
-     - 41,364
+     - 30,036
+     - 2,634
+     - 8,081
+     - 40,751
    * - Unit
-     - 112,134
-     - 9,002
-     - 15,380
-     - 136,516
+     - 111,736
+     - 9,098
+     - 15,069
+     - 135,903
 
-The figures come from the layout built at the commit that added the spare
-cells, counted by instance name in the final netlists. Hold cells are the
+The figures come from the layout built at the commit that cleared
+``PRDATA`` with ``PSLVERR``, counted by instance name in the final netlists. Hold cells are the
 delay cells and buffers of hold repair, and other repair cells the buffers
 that setup, slew, load and wire-length repair inserted.
 
