@@ -297,8 +297,8 @@ An access ends in the cycle in which ``PREADY`` is high. A master that drops
 ``PSEL``, or ``PENABLE`` with ``PSEL`` high, before then abandons the access,
 which the APB protocol does not allow. The unit recovers from it. An
 abandoned access to a core register is still carried out in the core, unless
-an earlier abandoned access was still being answered when it began, in which
-case it is dropped. Its answer is discarded, and the next access waits for
+it is abandoned while an earlier abandoned access is still being answered, in
+which case it is dropped. Its answer is discarded, and the next access waits for
 that handshake to end and then returns its own register.
 
 .. list-table::
