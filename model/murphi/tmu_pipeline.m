@@ -6,6 +6,7 @@ const
   ENTRIES: 3;
   BANKS: 2;
   WRITE_THRESHOLD: 2;
+  WRITE_AGE_LIMIT: 2;
   REQUESTS: 5;
   OUTSTANDING: REQUESTS;
   DATA_CHOICES: 3*(ENTRIES+1)+1;
@@ -132,6 +133,8 @@ type
     storage: array[walker_t] of array[slot_t] of stored_word_t;
     slots_used: array[engine_t] of 0..2;
     read_turn: engine_t;
+    write_age: 0..WRITE_AGE_LIMIT;
+    force_write: boolean;
     head_table: array[0..1] of array[list_t] of word_t;
 
     -- engines
@@ -317,7 +320,8 @@ begin
 end;
 
 -- A cycle writes when no read is eligible, when two words fall in
--- different SRAMs, or when the threshold is reached.
+-- different SRAMs, when the threshold is reached, or when the last cycle
+-- set force_write.
 function port_action(): action_t;
 var waiting: 0..6;
 var reads: boolean;
@@ -325,11 +329,11 @@ begin
   waiting := words_in(0) + words_in(1);
   reads := read_eligible(0) | read_eligible(1);
   if waiting > 0 then
-    if !reads | (words_in(0) > 0 & words_in(1) > 0) | waiting >= WRITE_THRESHOLD then
+    if !reads | (words_in(0) > 0 & words_in(1) > 0) | waiting >= WRITE_THRESHOLD | u.force_write then
       return PORT_WRITE;
     end;
   end;
-  if reads then
+  if reads & !u.force_write then
     return PORT_READ;
   end;
   return PORT_IDLE;
@@ -1037,10 +1041,12 @@ var allocation: array[0..1] of boolean;
 var response: array[0..1] of boolean;
 var took: boolean;
 var taken: entry_t;
+var waited: boolean;
 begin
   -- decide every arbitration on the registered state
   old := u;
   action := u.action;
+  waited := words_in(0) + words_in(1) > 0;
   if action = PORT_READ then
     read_from := read_engine();
     assert "read without a candidate" window_candidate(read_from, read_index);
@@ -1109,6 +1115,14 @@ begin
     head_write(old);
   end;
 
+  -- count the read cycles in which a word waits
+  if action = PORT_READ & waited then
+    u.write_age := old.write_age + 1;
+  else
+    u.write_age := 0;
+  end;
+  u.force_write := action = PORT_READ & old.write_age >= WRITE_AGE_LIMIT - 1;
+
   -- front end and result port
   pick(old);
   merge_output(old, res_ready);
@@ -1148,6 +1162,8 @@ begin
     u.queue[e].count := 0;
   end;
   u.read_turn := 0;
+  u.write_age := 0;
+  u.force_write := false;
   u.merge_turn := 0;
   u.accepted := 0;
   u.ecc_seen := false;
@@ -1239,6 +1255,10 @@ begin
     u.data_outcome := 0;
   end;
   clock(NO_REQUEST, NO_REQUEST, true);
+
+  -- A cycle that only counts waits moves nothing, so compare without the counters.
+  u.write_age := saved.write_age;
+  u.force_write := saved.force_write;
   if u = saved then
     error "no progress with res_ready at 1";
   end;
