@@ -12,6 +12,10 @@ const
   DATA_CHOICES: 3*(ENTRIES+1)+1;
   NO_REQUEST: 0;
 
+  -- A word waits through at most one write turn of each of the three
+  -- walkers, and at most WRITE_AGE_LIMIT reads come before each turn.
+  WAIT_BOUND: 3*(WRITE_AGE_LIMIT+1)-1;
+
 type
   kind_t: enum {HEADER, POST};
   engine_t: 0..1;
@@ -73,6 +77,7 @@ type
     bin: bin_t;
     list: list_t;
     word: word_t;
+    age: 0..WAIT_BOUND+1;
   end;
 
   walker_phase_t: enum {
@@ -928,6 +933,7 @@ begin
       u.storage[w][k].bin := b;
       u.storage[w][k].list := l;
       u.storage[w][k].word := word;
+      u.storage[w][k].age := 0;
       placed := true;
     end;
   end;
@@ -1115,6 +1121,15 @@ begin
     head_write(old);
   end;
 
+  -- age the words that are still waiting
+  for w: walker_t do
+    for k: slot_t do
+      if old.storage[w][k].valid & u.storage[w][k].valid then
+        u.storage[w][k].age := old.storage[w][k].age + 1;
+      end;
+    end;
+  end;
+
   -- count the read cycles in which a word waits
   if action = PORT_READ & waited then
     u.write_age := old.write_age + 1;
@@ -1259,6 +1274,13 @@ begin
   -- A cycle that only counts waits moves nothing, so compare without the counters.
   u.write_age := saved.write_age;
   u.force_write := saved.force_write;
+  for w: walker_t do
+    for k: slot_t do
+      if saved.storage[w][k].valid & u.storage[w][k].valid then
+        u.storage[w][k].age := saved.storage[w][k].age;
+      end;
+    end;
+  end;
   if u = saved then
     error "no progress with res_ready at 1";
   end;
@@ -1373,4 +1395,11 @@ invariant "entry in no list or in two lists"
 invariant "free entry has an owner"
   forall e: entry_t do
     u.free[e] -> isundefined(u.owner[e])
+  end;
+
+invariant "word waits too long"
+  forall w: walker_t do
+    forall k: slot_t do
+      u.storage[w][k].valid -> u.storage[w][k].age <= WAIT_BOUND
+    end
   end;
