@@ -48,8 +48,32 @@ fi
 check tmu_lists_contexts "$build/tmu_lists_contexts.m" stuck
 check tmu_lists_tags "$build/tmu_lists_tags.m" stuck
 
-# Pipeline model
-check tmu_pipeline "$models/tmu_pipeline.m" off
+# Copy a model without the covers that its run cannot reach
+drop_covers() {
+  local target=$1
+  shift
+  for cover in "$@"; do
+    if [ "$(grep -c "cover \"$cover\"" "$target")" -ne 1 ]; then
+      echo "run.sh: cover \"$cover\" is not in $target exactly once" >&2
+      exit 1
+    fi
+    sed -i "/cover \"$cover\"/d" "$target"
+  done
+}
+
+# Pipeline model, once with five requests, once with three and the reads of
+# the engines outside the model
+cp "$models/tmu_pipeline.m" "$build/tmu_pipeline.m"
+drop_covers "$build/tmu_pipeline.m" "write forced by its age" "read of an outside engine ahead of a waiting word"
+sed -e 's/^  REQUESTS: 5;$/  REQUESTS: 3;/' -e 's/^  OUTSIDE_READS: false;$/  OUTSIDE_READS: true;/' \
+  "$models/tmu_pipeline.m" > "$build/tmu_pipeline_age.m"
+if ! grep -q '^  REQUESTS: 3;$' "$build/tmu_pipeline_age.m" || ! grep -q '^  OUTSIDE_READS: true;$' "$build/tmu_pipeline_age.m"; then
+  echo "run.sh: cannot set the requests and outside reads of the pipeline model" >&2
+  exit 1
+fi
+drop_covers "$build/tmu_pipeline_age.m" "pass refused for a bin of the older port" "walker loses its bank" "overflow"
+check tmu_pipeline "$build/tmu_pipeline.m" off
+check tmu_pipeline_age "$build/tmu_pipeline_age.m" off
 
 if [ "$failed" -ne 0 ]; then
   echo "protocol models: FAILED"

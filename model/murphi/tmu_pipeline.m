@@ -8,6 +8,7 @@ const
   WRITE_THRESHOLD: 2;
   WRITE_AGE_LIMIT: 2;
   REQUESTS: 5;
+  OUTSIDE_READS: false;
   OUTSTANDING: REQUESTS;
   DATA_CHOICES: 3*(ENTRIES+1)+1;
   NO_REQUEST: 0;
@@ -32,7 +33,7 @@ type
   outstanding_t: 0..OUTSTANDING;
   status_t: enum {HIT, STORED, OVERFLOW, FAILED};
   ecc_t: enum {ECC_CLEAN, ECC_SEARCH_CORRECTED, ECC_OTHER_CORRECTED, ECC_UNCORRECTABLE};
-  action_t: enum {PORT_IDLE, PORT_WRITE, PORT_READ};
+  action_t: enum {PORT_IDLE, PORT_WRITE, PORT_READ, PORT_OUTSIDE};
 
   request_t: record
     bin: bin_t;
@@ -1053,6 +1054,8 @@ begin
   old := u;
   action := u.action;
   waited := words_in(0) + words_in(1) > 0;
+  cover "write forced by its age" action = PORT_WRITE & u.force_write & (read_eligible(0) | read_eligible(1)) & words_in(0) + words_in(1) < WRITE_THRESHOLD & (words_in(0) = 0 | words_in(1) = 0);
+  cover "read of an outside engine ahead of a waiting word" action = PORT_OUTSIDE;
   if action = PORT_READ then
     read_from := read_engine();
     assert "read without a candidate" window_candidate(read_from, read_index);
@@ -1131,12 +1134,12 @@ begin
   end;
 
   -- count the read cycles in which a word waits
-  if action = PORT_READ & waited then
+  if (action = PORT_READ | action = PORT_OUTSIDE) & waited then
     u.write_age := old.write_age + 1;
   else
     u.write_age := 0;
   end;
-  u.force_write := action = PORT_READ & old.write_age >= WRITE_AGE_LIMIT - 1;
+  u.force_write := (action = PORT_READ | action = PORT_OUTSIDE) & old.write_age >= WRITE_AGE_LIMIT - 1;
 
   -- front end and result port
   pick(old);
@@ -1242,15 +1245,28 @@ ruleset data: 0..DATA_CHOICES-1 do
   end;
 end;
 
+-- The two engines that the model leaves out can take any cycle in which the
+-- port would write only because no read is eligible. Their requests write
+-- nothing (overflows or uncorrectable words), so they touch no modelled state.
+function outside_read_allowed(): boolean;
+begin
+  return u.action = PORT_WRITE & !u.force_write & !read_eligible(0) & !read_eligible(1) &
+    words_in(0) + words_in(1) < WRITE_THRESHOLD & (words_in(0) = 0 | words_in(1) = 0);
+end;
+
 -- Port inputs that cannot change the next state are held at one value.
-ruleset header: input_t; post: input_t; res_ready: boolean do
+ruleset header: input_t; post: input_t; res_ready: boolean; outside: boolean do
   rule "clock"
     (!u.loading | u.data_valid) &
+    (outside -> OUTSIDE_READS & outside_read_allowed()) &
     (res_ready -> u.result.valid) &
     (header != NO_REQUEST -> u.port[HEADER].count < PORT_DEPTH & room() > 0) &
     (post != NO_REQUEST -> u.port[POST].count < PORT_DEPTH & room() > (header != NO_REQUEST ? 1 : 0))
   ==>
   begin
+    if outside then
+      u.action := PORT_OUTSIDE;
+    end;
     clock(header, post, res_ready);
   end;
 end;
