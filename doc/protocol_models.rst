@@ -30,19 +30,24 @@ Each run writes its log to the build folder.
    * - ``tmu_lists_contexts``
      - 2 contexts, 2 sources, 1 tag, any-source
      - 9,611,613
-     - 39 s
+     - 70 s
    * - ``tmu_lists_tags``
      - 1 context, 2 sources, 2 tags, any-source and any-tag
      - 38,021,494
-     - 152 s
+     - 271 s
    * - ``tmu_pipeline``
-     - none, the walk outcome is free
-     - 13,717,024
-     - 170 s
+     - none, the walk outcome is free, five requests
+     - 13,945,096
+     - 356 s
+   * - ``tmu_pipeline_age``
+     - none, three requests and reads of the outside engines
+     - 222,526
+     - 6 s
 
-The times were measured on the project machine and leave out the
-compilation. The whole script takes about 6.5 minutes. Idle fields are undefined in both models, so a state never
-differs by a value that is not in use, and reading such a value is an error.
+The times leave out the compilation. The whole script takes about 13.5
+minutes. Idle fields are undefined in both models, so a state never differs by
+a value that is not in use, and reading such a value is an error. The age of a
+write-back word is undefined while its slot is empty.
 
 Lists model
 ===========
@@ -104,13 +109,25 @@ registered state, with the pipeline edges of the specification. It holds:
 * The in-flight set, the walker and result-slot credits, the two write-back
   words of every walker, the head-table port, the result queues and the result
   register.
+* The write-age counter of the head-table port and its ``force_write``
+  register. A word that waits in write-back storage counts as staged, because
+  the model writes words straight from the storage.
 
 The sources send five requests after reset, at any edges. ``res_ready`` is a
 free input in every cycle. The hit position or miss of a walk is chosen when
 the walk starts, and one request of the five may see a corrected search word,
 a corrected other word or an uncorrectable word. The write threshold of the
 head-table port is 2 in the model, because three walkers can never hold four
-words in one SRAM.
+words in one SRAM, and the write-age limit is 2 read cycles (32 in the unit).
+
+In this run a word is never held across more than two reads, so the write-age
+rule never fires. The waiting word keeps its walker and its bin, and each of
+the two walkers that are left can read again only five cycles after its last
+read. A second run, ``tmu_pipeline_age``, therefore sends three requests and
+lets the two engines that the model leaves out read the head tables. Such a
+read can take any cycle in which the port would write only because no
+modelled engine has an eligible read. Its request writes nothing (an overflow
+or an uncorrectable word), so it changes no modelled state.
 
 The model checks these properties:
 
@@ -127,25 +144,59 @@ The model checks these properties:
   a request.
 * With no new request and ``res_ready`` at 1, every cycle moves some request
   or word. Every change of state moves a request or a word forward, so every
-  accepted request returns and every word is written.
+  accepted request returns and every word is written. The ages and the write-age
+  counter are left out of this comparison.
+* No word waits in write-back storage for more than 8 cycles after it is
+  stored, which is 3 × (``WRITE_AGE_LIMIT`` + 1) − 1.
 
-Fifteen covers confirm that the run reaches a younger request passing a blocked
-head, a pass refused for a bin of the older port, a header and a post accepted
-at one edge, a walker losing its bank, an allocation waiting a cycle, a
-response waiting a cycle, an overflow, a hit behind the head, a store behind an
-old tail, a corrected word written back, an uncorrectable word answered, a
-paired write, a threshold write ahead of a read, a read ahead of a waiting word
-and a full result queue while ``res_ready`` is low.
+The bound on the wait follows from the port rules. With the threshold at 2, a
+cycle can read only while one word waits alone, and the write-age rule allows
+at most ``WRITE_AGE_LIMIT`` such reads in a row. Every write cycle writes a word
+into the waiting word's SRAM, either that word or one of another walker that
+goes first. Each of the two other walkers can go first at most once, because
+its next word is stored at least seven cycles after its last one is written.
+The word is therefore written within 3 × (``WRITE_AGE_LIMIT`` + 1) = 9 cycles.
+The age run reaches an age of 8, and the five-request run holds no word for
+more than 4 cycles.
+
+The same reasoning bounds the wait in the unit, where a word is written at
+most ``SLOTS`` × (``WRITE_AGE_LIMIT`` + 1) cycles after its response makes it
+eligible (``SLOTS`` counts the walkers of all engines). The stage of its SRAM
+holds a word in every cycle of the wait, and every write cycle writes that
+word. At most ``WRITE_AGE_LIMIT`` reads come between two write cycles, and the
+round-robin fill stages at most ``SLOTS`` − 1 words of other walkers ahead of
+it. The threshold of four only adds write cycles. With four engines of five
+walkers and the limit of 32, the bound is 20 × 33 = 660 cycles, or 1,056
+cycles with eight walkers.
+
+Without the rule the age run fails after 19 cycles. A post on bin 0 is stored
+and its posted-list word waits, a second post on bin 0 waits in the window
+because its bin is in flight, and the outside engines read in every cycle.
+The word reaches an age of 9 while the second post still waits.
+
+Seventeen covers confirm that the runs reach a younger request passing a
+blocked head, a pass refused for a bin of the older port, a header and a post
+accepted at one edge, a walker losing its bank, an allocation waiting a cycle,
+a response waiting a cycle, an overflow, a hit behind the head, a store behind
+an old tail, a corrected word written back, an uncorrectable word answered, a
+paired write, a threshold write ahead of a read, a read ahead of a waiting
+word, a full result queue while ``res_ready`` is low, a write forced by its
+age ahead of a read, and a read of an outside engine ahead of a waiting word.
+The five-request run leaves out the last two, which need the outside reads.
+The age run leaves out the refused pass, the lost bank and the overflow, which
+need more requests.
 
 The model leaves out the pause and the alarm, the reset and the clearing, the
 registers and the ECC injection (it sets the error outcome directly), the
 keys and the bin hash, and the full sizes (four engines, six walkers, six
-result slots, windows of four, 1,024 entries in four banks). A burst of five
-requests from reset never holds a write-back word for long. Two behaviours
-need many more walkers than the model has and are not covered: a walker
-released while its words still wait, and a lone word held back by a long
-stream of reads of requests that write nothing (overflows or errors), during
-which its bin stays in flight.
+result slots, windows of four, 1,024 entries in four banks). It has no write
+stages and no round-robin fill of them. A waiting word is written at the next
+write cycle, and the word of the lowest walker goes first, which at the
+model's size also lets each other walker go first at most once. An outside
+engine never reads in a cycle in which a modelled engine could, although the
+unit's round robin between engines allows it. A walker released while its
+words still wait needs many more walkers than the model has and is not
+covered.
 
 Results
 =======
@@ -240,14 +291,20 @@ copy failed with the check shown.
      - Lists
      - Bin at rest differs from its reference lists
      - 1,438,120
+   * - No write forced by the write age
+     - Pipeline, age run
+     - Word waits too long
+     - 21,166
 
 Test cases from the counterexamples
 ===================================
 
-Each counterexample above is a test of the testbench. The stimuli are given
-for the full unit. Contexts 0x0000, 0x0004, 0x0008, 0x000C, 0x0010, 0x0014,
-0x0018 and 0x001C fall in eight different bins of engine 0, context 0x0252
-falls in the bin of 0x0010, and context 0x0001 falls in bin 41 of engine 1.
+Each counterexample above, except the write-age one, is a test of the
+testbench. The write-age counterexample needs the reads of engines outside the
+model and has no test. The stimuli are given for the full unit. Contexts
+0x0000, 0x0004, 0x0008, 0x000C, 0x0010, 0x0014, 0x0018 and 0x001C fall in
+eight different bins of engine 0, context 0x0252 falls in the bin of 0x0010,
+and context 0x0001 falls in bin 41 of engine 1.
 Every request has the wildcard flags at 0 unless stated, ``res_ready`` is 1
 unless stated, and each test starts after reset and clearing.
 
