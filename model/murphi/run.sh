@@ -48,7 +48,7 @@ fi
 check tmu_lists_contexts "$build/tmu_lists_contexts.m" stuck
 check tmu_lists_tags "$build/tmu_lists_tags.m" stuck
 
-# Copy a model without the covers that its run cannot reach
+# Remove from a copied model the covers that its run cannot reach
 drop_covers() {
   local target=$1
   shift
