@@ -6,10 +6,16 @@ const
   ENTRIES: 3;
   BANKS: 2;
   WRITE_THRESHOLD: 2;
+  WRITE_AGE_LIMIT: 2;
   REQUESTS: 5;
+  OUTSIDE_READS: false;
   OUTSTANDING: REQUESTS;
   DATA_CHOICES: 3*(ENTRIES+1)+1;
   NO_REQUEST: 0;
+
+  -- A word waits through at most one write turn of each of the three
+  -- walkers, and at most WRITE_AGE_LIMIT reads come before each turn.
+  WAIT_BOUND: 3*(WRITE_AGE_LIMIT+1)-1;
 
 type
   kind_t: enum {HEADER, POST};
@@ -27,7 +33,7 @@ type
   outstanding_t: 0..OUTSTANDING;
   status_t: enum {HIT, STORED, OVERFLOW, FAILED};
   ecc_t: enum {ECC_CLEAN, ECC_SEARCH_CORRECTED, ECC_OTHER_CORRECTED, ECC_UNCORRECTABLE};
-  action_t: enum {PORT_IDLE, PORT_WRITE, PORT_READ};
+  action_t: enum {PORT_IDLE, PORT_WRITE, PORT_READ, PORT_OUTSIDE};
 
   request_t: record
     bin: bin_t;
@@ -72,6 +78,7 @@ type
     bin: bin_t;
     list: list_t;
     word: word_t;
+    age: 0..WAIT_BOUND+1;
   end;
 
   walker_phase_t: enum {
@@ -132,6 +139,8 @@ type
     storage: array[walker_t] of array[slot_t] of stored_word_t;
     slots_used: array[engine_t] of 0..2;
     read_turn: engine_t;
+    write_age: 0..WRITE_AGE_LIMIT;
+    force_write: boolean;
     head_table: array[0..1] of array[list_t] of word_t;
 
     -- engines
@@ -317,7 +326,8 @@ begin
 end;
 
 -- A cycle writes when no read is eligible, when two words fall in
--- different SRAMs, or when the threshold is reached.
+-- different SRAMs, when the threshold is reached, or when the last cycle
+-- set force_write.
 function port_action(): action_t;
 var waiting: 0..6;
 var reads: boolean;
@@ -325,11 +335,11 @@ begin
   waiting := words_in(0) + words_in(1);
   reads := read_eligible(0) | read_eligible(1);
   if waiting > 0 then
-    if !reads | (words_in(0) > 0 & words_in(1) > 0) | waiting >= WRITE_THRESHOLD then
+    if !reads | (words_in(0) > 0 & words_in(1) > 0) | waiting >= WRITE_THRESHOLD | u.force_write then
       return PORT_WRITE;
     end;
   end;
-  if reads then
+  if reads & !u.force_write then
     return PORT_READ;
   end;
   return PORT_IDLE;
@@ -924,6 +934,7 @@ begin
       u.storage[w][k].bin := b;
       u.storage[w][k].list := l;
       u.storage[w][k].word := word;
+      u.storage[w][k].age := 0;
       placed := true;
     end;
   end;
@@ -1037,10 +1048,14 @@ var allocation: array[0..1] of boolean;
 var response: array[0..1] of boolean;
 var took: boolean;
 var taken: entry_t;
+var waited: boolean;
 begin
   -- decide every arbitration on the registered state
   old := u;
   action := u.action;
+  waited := words_in(0) + words_in(1) > 0;
+  cover "write forced by its age" action = PORT_WRITE & u.force_write & (read_eligible(0) | read_eligible(1)) & words_in(0) + words_in(1) < WRITE_THRESHOLD & (words_in(0) = 0 | words_in(1) = 0);
+  cover "read of an outside engine ahead of a waiting word" action = PORT_OUTSIDE;
   if action = PORT_READ then
     read_from := read_engine();
     assert "read without a candidate" window_candidate(read_from, read_index);
@@ -1109,6 +1124,23 @@ begin
     head_write(old);
   end;
 
+  -- age the words that are still waiting
+  for w: walker_t do
+    for k: slot_t do
+      if old.storage[w][k].valid & u.storage[w][k].valid then
+        u.storage[w][k].age := old.storage[w][k].age + 1;
+      end;
+    end;
+  end;
+
+  -- count the read cycles in which a word waits
+  if (action = PORT_READ | action = PORT_OUTSIDE) & waited then
+    u.write_age := old.write_age + 1;
+  else
+    u.write_age := 0;
+  end;
+  u.force_write := (action = PORT_READ | action = PORT_OUTSIDE) & old.write_age >= WRITE_AGE_LIMIT - 1;
+
   -- front end and result port
   pick(old);
   merge_output(old, res_ready);
@@ -1148,6 +1180,8 @@ begin
     u.queue[e].count := 0;
   end;
   u.read_turn := 0;
+  u.write_age := 0;
+  u.force_write := false;
   u.merge_turn := 0;
   u.accepted := 0;
   u.ecc_seen := false;
@@ -1211,15 +1245,28 @@ ruleset data: 0..DATA_CHOICES-1 do
   end;
 end;
 
+-- The two engines that the model leaves out can take any cycle in which the
+-- port would write only because no read is eligible. Their requests write
+-- nothing (overflows or uncorrectable words), so they touch no modelled state.
+function outside_read_allowed(): boolean;
+begin
+  return u.action = PORT_WRITE & !u.force_write & !read_eligible(0) & !read_eligible(1) &
+    words_in(0) + words_in(1) < WRITE_THRESHOLD & (words_in(0) = 0 | words_in(1) = 0);
+end;
+
 -- Port inputs that cannot change the next state are held at one value.
-ruleset header: input_t; post: input_t; res_ready: boolean do
+ruleset header: input_t; post: input_t; res_ready: boolean; outside: boolean do
   rule "clock"
     (!u.loading | u.data_valid) &
+    (outside -> OUTSIDE_READS & outside_read_allowed()) &
     (res_ready -> u.result.valid) &
     (header != NO_REQUEST -> u.port[HEADER].count < PORT_DEPTH & room() > 0) &
     (post != NO_REQUEST -> u.port[POST].count < PORT_DEPTH & room() > (header != NO_REQUEST ? 1 : 0))
   ==>
   begin
+    if outside then
+      u.action := PORT_OUTSIDE;
+    end;
     clock(header, post, res_ready);
   end;
 end;
@@ -1239,6 +1286,17 @@ begin
     u.data_outcome := 0;
   end;
   clock(NO_REQUEST, NO_REQUEST, true);
+
+  -- A cycle that only counts waits moves nothing, so compare without the counters.
+  u.write_age := saved.write_age;
+  u.force_write := saved.force_write;
+  for w: walker_t do
+    for k: slot_t do
+      if saved.storage[w][k].valid & u.storage[w][k].valid then
+        u.storage[w][k].age := saved.storage[w][k].age;
+      end;
+    end;
+  end;
   if u = saved then
     error "no progress with res_ready at 1";
   end;
@@ -1353,4 +1411,11 @@ invariant "entry in no list or in two lists"
 invariant "free entry has an owner"
   forall e: entry_t do
     u.free[e] -> isundefined(u.owner[e])
+  end;
+
+invariant "word waits too long"
+  forall w: walker_t do
+    forall k: slot_t do
+      u.storage[w][k].valid -> u.storage[w][k].age <= WAIT_BOUND
+    end
   end;
