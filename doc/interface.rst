@@ -279,8 +279,12 @@ Rates and latency
 A ready output can be low for a while in normal operation, when a window,
 walker or result slot is full, or while new walks are paused.
 
-A list word waits at most 32 cycles for its head-table write, however many
-reads stay eligible, so a bin is never held in flight by reads alone.
+A list word that is staged for its head-table write is written within 33
+cycles, because a cycle writes at the latest after 32 read cycles with a
+word staged. A word that waits alone is therefore written within 33 cycles,
+and any word within 660 cycles (33 cycles for each of the 20 walkers' words
+that the round robin can put ahead of it), however many reads stay eligible.
+A bin is never held in flight by reads alone.
 
 Registers
 =========

@@ -188,7 +188,7 @@ need more requests.
 
 The model leaves out the pause and the alarm, the reset and the clearing, the
 registers and the ECC injection (it sets the error outcome directly), the
-keys and the bin hash, and the full sizes (four engines, six walkers, six
+keys and the bin hash, and the full sizes (four engines, five walkers, six
 result slots, windows of four, 1,024 entries in four banks). It has no write
 stages and no round-robin fill of them. A waiting word is written at the next
 write cycle, and the word of the lowest walker goes first, which at the
