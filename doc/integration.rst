@@ -40,8 +40,7 @@ shift both run at 100 MHz with ``scan_en`` at 1. ``rst_n`` and
 ready for about 2,052 cycles while the head tables are cleared.
 
 The port budgets count from the mean clock arrival at the unit's registers,
-which the hand-off SDC of each mode and corner states in its header (about
-373 ps after the ``clk`` pin at SS in the routed top of the fifth sign-off). Your
+which the hand-off SDC of each mode and corner states in its header. Your
 receive pipeline and DMA engine should take their clocks with the same
 insertion delay, and no more than 595 ps.
 

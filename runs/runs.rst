@@ -243,3 +243,23 @@ that the run did not record.
      - 0
      - 6,129.5 um2
      - 64.2%
+   * - *Fifth sign-off of both levels*, spare cells and decap
+     - engine
+     - GDS
+     - +51.9 ps (sign-off)
+     - 0
+     - +13.1 ps (sign-off)
+     - 0
+     - 0
+     - 3,387.9 um2
+     - 54.5%
+   * - *Fifth sign-off of both levels*, spare cells and decap
+     - tmu
+     - GDS
+     - +80.0 ps (sign-off)
+     - 0
+     - +13.1 ps (sign-off)
+     - 0
+     - 0
+     - 5,906.5 um2
+     - 64.0%
