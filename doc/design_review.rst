@@ -156,8 +156,8 @@ their ``+test=`` argument.
      - The bridge keeps a flag for the access that owns the handshake. An
        abandoned access loses its answer, and the next access waits for the
        handshake to end. ``PRDATA`` is 0 with ``PSLVERR``.
-     - ``registers`` (abandoned accesses, marked as illegal master
-       sequences)
+     - ``registers`` (abandoned accesses and long setup phases, marked as
+       illegal master sequences)
    * - 20
      - A lone list word waits for its write while reads stay eligible. Behind
        a run of overflows and uncorrectable words on other bins, which write

@@ -303,7 +303,10 @@ which the APB protocol does not allow. The unit recovers from it. An
 abandoned access to a core register is still carried out in the core, unless
 it is abandoned while an earlier abandoned access is still being answered, in
 which case it is dropped. Its answer is discarded, and the next access waits for
-that handshake to end and then returns its own register.
+that handshake to end and then returns its own register. A setup phase held
+for more than one cycle, which APB does not allow either, starts the core
+access once. When its answer arrives during the setup phase, the access ends
+in its first access cycle.
 
 .. list-table::
    :header-rows: 1

@@ -98,9 +98,14 @@ Top
    PASS  faults       8 of 8 items passed, 71 s
    SIGNOFF PASS tmu: 31 passed; not applicable: frozen, antenna, record
 
-The top's control mutants give 19 of 20. Survivor 108 sits in the bridge's
-new clearing of its answer flag. It was not analysed in this session and has
-no better test yet, so it stays listed in the README. The bench took
+The top's control mutants give 19 of 20. Survivor 108 clears the bridge's
+answer flag in any cycle that no branch names, which differs from the design
+only in a setup phase held past the handshake: the flag is lost and the core
+access starts again. After this run the ``registers`` run gained setup
+phases of 12 to 19 cycles, each of which must end in its first access cycle.
+The mutant, applied by hand, fails it in the simulator (``read of 100 after a
+setup phase of 12 cycles took 4 wait states, not 0``). No sign-off run was
+made on that bench. The bench took
 42.1 s inside the top's run, over the specification's 40 s on a machine
 that other checks share.
 
