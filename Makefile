@@ -153,14 +153,16 @@ model-test:
 
 
 # whole sign-off, the engine first, after every level is rebuilt to its layout
+# (SIGNOFF_FLAGS=--release applies the release bars)
 SIGNOFF_BUILDS ?= synth-engine synth-tmu layout
+SIGNOFF_FLAGS ?=
 
 OWN_CHECKS ?= check-flat-timing check-scan-flush check-xprop check-slvt check-halo layout-clocks layout-check
 
 signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_BUILDS)
-	signoff run signoff/engine.toml
-	signoff run signoff/tmu.toml
+	signoff run signoff/engine.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/tmu.toml $(SIGNOFF_FLAGS)
 	@failed=0; for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; failed=1; }; \
 	done; exit $$failed
