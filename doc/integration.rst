@@ -1,75 +1,463 @@
 Integration notes
 #################
 
-The Clearwater-TMU is delivered as one routed block, ``tmu``, with the
-hardened partition ``engine`` placed four times inside it. ``make handoff``
-collects the views of both signed-off levels under ``build/handoff/``, and
-``make handoff-check`` reads them back.
+The Clearwater-TMU is delivered as one routed block, ``tmu``, of 288.576 x
+432.54 um. It holds four copies of the hardened partition ``engine``
+(``tmu_engine``), the two head-table SRAMs and the ``pvt_sensor`` black box,
+and it routes its signals on M1 to M7. M8 and M9 carry power only, and the
+block's supply pins are its M9 straps. You place it in R0, because its ports
+are assigned to fixed edges for the receive pipeline, the host command
+queue, the DMA engine and the APB fabric.
+
+Unless a figure names another run, it comes from the layout that ``make
+layout`` builds at commit ``0017f89``, which is the signed-off layout, and
+from ``make handoff`` on that layout. ``make handoff`` collects the views
+under ``build/handoff/`` and ``make handoff-check`` reads them back.
+
+Outline and layers
+==================
 
 .. list-table::
    :header-rows: 1
 
-   * - Level
-     - Views
-   * - ``tmu``
-     - GDS, routed netlist, extracted SPEF, abstract LEF, Liberty at SS, TT
-       and FF, constraints of both modes
-   * - ``engine``
-     - GDS, routed netlist, SPEF, abstract LEF, Liberty at SS, TT and FF,
-       constraints of both modes
-   * - ``pvt_sensor``
-     - LEF, Liberty at SS, TT and FF, and the port stub
+   * - Item
+     - Value
+   * - Outline (LEF ``SIZE``, origin at the lower left)
+     - 288.576 x 432.54 um, 124,820.7 um2, class ``BLOCK``
+   * - Signal routing inside the block
+     - M1 to M7
+   * - Supply routing inside the block
+     - M1 and M2 rails, M5 to M9 straps
+   * - Supply pins
+     - ``VDD``, ``VSS`` and ``VDDS`` on M9
+   * - Signal pins
+     - M4 on the west and east edges, M5 on the north and south edges
 
-Each Liberty view is written in a session of its own corner, from the
-constraints without driving cells or derates, so the fast view carries its
-own clock-to-output. The top's view is built over the engines' views of the
-same corner. Its timing model leaves out path exceptions that use
-``-through`` or ``-to``, such as the maximum delay from the sensor's alarm,
-so its arcs can be tighter than the block's constraints. The APB read data,
-``apb_pready`` and ``apb_pslverr`` have combinational arcs from
-``apb_paddr``, ``apb_psel`` and ``apb_penable`` within the access phase.
+The abstract obstructs M1 to M9 over the whole outline, so the level above
+routes no signal across the block. It reaches the signal pins at the edges
+and the supply pins from the bumps above.
 
-Clocks and resets
-=================
+Pin map
+=======
 
-``clk`` enters on the west edge at the mouth of the west channel and
-``apb_pclk`` on the south edge. They are asynchronous to each other. In scan
-shift both run at 100 MHz with ``scan_en`` at 1. ``rst_n`` and
-``apb_presetn`` are asserted asynchronously and must be held low for at least
-20 ns with their clocks running. After ``rst_n`` rises, the ports stay not
-ready for about 2,052 cycles while the head tables are cleared.
+Positions are along the edge, in um from the lower left corner of the block
+(y on the west and east edges, x on the north and south edges). Each pin is
+0.024 x 0.192 um (M5) or 0.192 x 0.024 um (M4) and sits on the edge. The
+table is printed by ``python3 scripts/pin_map.py build/tmu/layout/final.def``
+from the routed DEF.
 
-The port budgets count from the mean clock arrival at the unit's registers,
-which the hand-off SDC of each mode and corner states in its header. Your
-receive pipeline and DMA engine should take their clocks with the same
-insertion delay, and no more than 595 ps.
+.. list-table::
+   :header-rows: 1
 
-Power
-=====
+   * - Edge
+     - Port
+     - Pins
+     - Layer
+     - Position (um)
+     - Minimum pitch (um)
+     - Order
+   * - east
+     - ``res_valid``
+     - 1
+     - M4
+     - 207.084
+     - -
+     - -
+   * - east
+     - ``res_ready``
+     - 1
+     - M4
+     - 207.228
+     - -
+     - -
+   * - east
+     - ``res_data``
+     - 128
+     - M4
+     - 207.372 to 225.660
+     - 0.144
+     - bit 0 south
+   * - north
+     - ``post_valid``
+     - 1
+     - M5
+     - 91.596
+     - -
+     - -
+   * - north
+     - ``post_ready``
+     - 1
+     - M5
+     - 92.844
+     - -
+     - -
+   * - north
+     - ``post_data``
+     - 128
+     - M5
+     - 93.612 to 197.004
+     - 0.672
+     - bit 0 west
+   * - south
+     - ``rst_n``
+     - 1
+     - M5
+     - 91.788
+     - -
+     - -
+   * - south
+     - ``apb_pclk``
+     - 1
+     - M5
+     - 93.324
+     - -
+     - -
+   * - south
+     - ``apb_presetn``
+     - 1
+     - M5
+     - 94.284
+     - -
+     - -
+   * - south
+     - ``apb_psel``
+     - 1
+     - M5
+     - 95.340
+     - -
+     - -
+   * - south
+     - ``apb_penable``
+     - 1
+     - M5
+     - 96.396
+     - -
+     - -
+   * - south
+     - ``apb_pwrite``
+     - 1
+     - M5
+     - 97.356
+     - -
+     - -
+   * - south
+     - ``apb_paddr``
+     - 12
+     - M5
+     - 98.892 to 111.372
+     - 0.960
+     - bit 0 west
+   * - south
+     - ``apb_pwdata``
+     - 32
+     - M5
+     - 112.332 to 147.852
+     - 0.960
+     - bit 0 west
+   * - south
+     - ``apb_prdata``
+     - 32
+     - M5
+     - 148.908 to 184.332
+     - 0.960
+     - bit 0 west
+   * - south
+     - ``apb_pready``
+     - 1
+     - M5
+     - 185.388
+     - -
+     - -
+   * - south
+     - ``apb_pslverr``
+     - 1
+     - M5
+     - 186.444
+     - -
+     - -
+   * - south
+     - ``scan_en``
+     - 1
+     - M5
+     - 187.500
+     - -
+     - -
+   * - south
+     - ``scan_in``
+     - 4
+     - M5
+     - 188.460 to 192.108
+     - 0.960
+     - bit 0 west
+   * - south
+     - ``scan_out``
+     - 4
+     - M5
+     - 193.164 to 196.812
+     - 1.056
+     - bit 0 west
+   * - west
+     - ``hdr_valid``
+     - 1
+     - M4
+     - 206.988
+     - -
+     - -
+   * - west
+     - ``hdr_ready``
+     - 1
+     - M4
+     - 207.132
+     - -
+     - -
+   * - west
+     - ``hdr_data``
+     - 128
+     - M4
+     - 207.276 to 225.708
+     - 0.144
+     - bit 0 south
+   * - west
+     - ``clk``
+     - 1
+     - M4
+     - 216.348
+     - -
+     - -
 
-``VDD`` and ``VSS`` bumps alternate on a 50 um array and feed the M9 straps
-of the top. The sensor has its own supply ``VDDS`` at core voltage from the
-bump over the die center, which must stay a separate net in your LVS and
-never be joined to ``VDD``. M8 and M9 carry power only. The top's signals
-use M1 to M7.
+The header and result buses use every third M4 track (0.144 um), so each bus
+of 130 pins takes 18.7 um of the edge at the mouths of the west and east
+channels. The posted-receive and APB pins use M5 tracks that stay 0.1 um
+clear of the block's M5 supply straps, which sets their uneven pitch of
+0.672 um or more on the north edge and 0.96 um or more on the south edge. The engine's own pins, which you need only to use the
+engine's views by themselves, are 345 M4 pins on its inner edge at 0.096 um,
+in the gap at mid-height between its banks.
+
+Supplies and bumps
+==================
+
+The block is fed from 45 bumps on a 50 um array of 5 columns by 9 rows. Each
+bump pad is 16 um square and lands on the M9 straps of its net under it. M9
+straps are 2.0 um wide, one pair every 6.4 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bumps
+     - Position (um)
+     - Net
+   * - Columns
+     - x = 44.288, 94.288, 144.288, 194.288, 244.288
+     -
+   * - Rows
+     - y = 16.27 + 50 k, k = 0 to 8
+     -
+   * - Column i, row k, i + k even
+     - 22 bumps
+     - ``VSS``
+   * - Column i, row k, i + k odd
+     - 22 bumps
+     - ``VDD``
+   * - Centre bump, (144.288, 216.27)
+     - 1 bump, over the sensor
+     - ``VDDS``
+
+``VDDS`` is the sensor's quiet supply at the core voltage. It is a net of its
+own from its bump down to the sensor and never touches ``VDD`` inside the
+block. You must feed it from its own supply, never join it to ``VDD`` on the
+die, and keep it a separate net in your LVS. In ``tmu_pg.v`` the sensor is on ``VDDS`` alone, and
+``make handoff-check`` confirms that ``VDDS`` feeds nothing else. ``VSS`` is
+shared by the sensor and the core.
+
+The static drop inside the block, with the bumps as ideal sources, was 0.81%
+on ``VDD``, 0.99% on ``VSS`` and 0.29% on ``VDDS`` at the top, and 0.39% and
+0.48% inside an engine (top and engine sign-off of the fifth run). The
+specification allows 2.5% on ``VDD`` and ``VSS`` and 2.0% on ``VDDS``, so up
+to 0.7% of ``VDD`` and ``VSS`` drop and 1.7% of ``VDDS`` drop are left for the
+bumps, the package and the level above. These figures rest on estimated
+macro powers (2.5 mW a bank, 3.0 mW a head table, 0.8 mW for the sensor) and
+are estimates.
+
+Sensor keep-out
+===============
+
+The sensor (14 x 10 um) sits at (137.28, 211.2) um, at the centre of the
+block, which is the hot spot between the engines. It and its 5 um halo,
+132.28 to 156.28 um in x and 206.2 to 226.2 um in y, hold no cell, and no
+signal wire of another net crosses them on any layer. Its own signal pins are
+reached through a band on M4 from the halo's east edge. Inside the block
+this is checked by ``make check-halo``. The level above must keep the same
+rule: no signal wire and no redistribution wire of another net over the
+halo, on any layer above the block. Only the ``VDDS`` bump and its pad are
+over the sensor.
+
+Clocks
+======
+
+``clk`` (937.5 MHz) enters on the west edge at y 216.348 um, at the mouth of
+the west channel, and ``apb_pclk`` (200 MHz) on the south edge. They are
+asynchronous to each other. In scan shift both run at 100 MHz. Each clock
+has its own tree inside the block, which starts at its port, so you drive
+each port from your clock network like a register's clock pin.
+
+Every port budget counts from the mean clock arrival at the block's
+registers. That arrival is stated in the header of each hand-off SDC and
+names the register that is taken as ``-reference_pin``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, mean arrival
+     - ``apb_pclk``, mean arrival
+     - ``clk``, latest insertion and skew over both levels
+   * - SS
+     - 341.9 ps
+     - 178.7 ps
+     - 392.4 ps, 35.5 ps
+   * - TT
+     - 253.5 ps
+     - 131.6 ps
+     - 287.7 ps, 26.0 ps
+   * - FF
+     - 205.1 ps
+     - 105.0 ps
+     - 231.4 ps, 22.2 ps
+
+The arrivals are those of ``make handoff``, and the insertion and skew those
+of ``make layout-clocks``, both on extracted wires. The specification allows
+595 ps of insertion and 100 ps of skew.
+
+The budgets assume that the receive pipeline, the host command queue and the
+DMA engine clock their registers at the ports with the same insertion delay
+as this block's mean arrival, so build their trees to the same arrival at
+each corner (341.9 ps at SS). A difference moves the budget. For an input,
+each picosecond by which your launching register is early is setup margin
+gained and hold margin lost at the block, and for an output it is the
+reverse. The block itself needs nothing else from your clock: it has no clock
+output, no generated clock and no clock gate at its ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Your share of the cycle, both directions
+     - Port at the block
+   * - Headers, from the receive pipeline
+     - 480 ps
+     - ``hdr_*``, west
+   * - Posted receives, from the host command queue
+     - 530 ps
+     - ``post_*``, north
+   * - Results, to the DMA engine
+     - 430 ps
+     - ``res_*``, east
+   * - APB
+     - 2.25 ns
+     - ``apb_*``, south
+
+Each share is the external delay from the mean arrival to the port, so the
+block uses the rest of the cycle, less 32 ps of setup uncertainty on ``clk``
+and 150 ps on ``apb_pclk``. Inputs are timed driven by a ``BUFx4`` and outputs
+loaded with 4 fF. ``TOP_budgets.csv`` lists every port with its delays in each
+mode.
+
+Resets
+======
+
+``rst_n`` resets the core domain and ``apb_presetn`` the APB domain. Both are
+active low, asserted asynchronously and released inside the block through a
+synchronizer of its own clock. Each can be used alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect at the ports
+   * - ``rst_n``
+     - 20 ns, with ``clk`` and ``apb_pclk`` running
+     - ``hdr_ready``, ``post_ready`` and ``res_valid`` are 0 from two ``clk``
+       edges after ``rst_n`` falls until both head tables are cleared, 2,052
+       ``clk`` cycles (2.19 us) after ``rst_n`` rises. Core registers answer
+       ``PSLVERR`` in the same time.
+   * - ``apb_presetn``
+     - 20 ns, with ``apb_pclk`` running
+     - ``apb_pready`` is 0 from two ``apb_pclk`` edges after
+       ``apb_presetn`` falls until four edges after it rises
+
+A core reset drops every request in flight and every stored entry, so your
+host software must treat the unit as empty after it. A transfer that the
+unit accepted in the two cycles before the reset takes effect is dropped with
+the rest. *Clearwater-TMU interface*, section *Resets*, gives what each
+reset keeps.
+
+APB
+===
+
+The register port follows APB with ``PREADY`` and ``PSLVERR``, 32-bit data
+and 12-bit addresses, with the registers at word addresses. *Clearwater-TMU
+interface*, section *Registers*, lists the registers.
+
+* APB-domain registers (sensor control and readout) answer with no wait
+  state. Core-domain registers add about three ``apb_pclk`` cycles of wait
+  states for the handshake across the clocks.
+* An address that is not listed, and any core-register access during a core
+  reset or the head-table clearing, ends with ``PSLVERR`` and has no effect.
+  ``PRDATA`` is 0 whenever ``PSLVERR`` is 1.
+* A master that drops ``PSEL``, or drops ``PENABLE`` with ``PSEL`` high,
+  before ``PREADY`` abandons the access, which APB does not allow. The unit
+  recovers: the abandoned core access is still carried out, its answer is
+  discarded, and the next access waits for that handshake to end and then
+  returns its own register. A second access abandoned while the first is
+  still being answered is dropped.
+* Two setup phases in a row to different core registers, with ``PSEL``
+  held and ``PENABLE`` never raised, are not specified and are not tested.
+  The unit then returns the first register's value with OKAY.
 
 Scan
 ====
 
-The unit has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``, each
-inverting at every stage because the scan flops have only an inverted
-output. Chains 0 to 2 are on ``clk`` and thread the engines' chains, chain 3
-is on ``apb_pclk``. The six flops with an asynchronous clear, in the reset
-synchronizers, are on no chain.
+Scan shift is selected with ``scan_en`` at 1 and both clocks at 100 MHz.
+The chains invert at every stage, because ASAP7's scan flops have only an
+inverted output, so a bit that passes N flops is inverted N times.
 
-Rebuilding and checking the hand-off
-====================================
+.. list-table::
+   :header-rows: 1
 
-``make handoff`` collects the views from the signed-off layouts in
-``build/`` and never reruns a layout stage. It stops when a view is missing,
-when a sign-off report in ``build/signoff/`` does not say ``PASS``, or when a
-file that a report lists has changed since that sign-off. Each level's folder
-holds these files, named after its top (``tmu`` or ``tmu_engine``):
+   * - Chain
+     - Clock
+     - Scan flops
+     - Ports
+   * - 0
+     - ``clk``
+     - 7,785, with the chains of ``u_engine0`` and chain 0 of ``u_engine2``
+     - ``scan_in[0]`` to ``scan_out[0]``
+   * - 1
+     - ``clk``
+     - 7,785, with the chains of ``u_engine1`` and chain 1 of ``u_engine2``
+     - ``scan_in[1]`` to ``scan_out[1]``
+   * - 2
+     - ``clk``
+     - 7,784, with the chains of ``u_engine3``
+     - ``scan_in[2]`` to ``scan_out[2]``
+   * - 3
+     - ``apb_pclk``
+     - 82, the APB-domain flops
+     - ``scan_in[3]`` to ``scan_out[3]``
+
+A load takes 7,785 shift cycles. In shift mode the tester's share of the
+10 ns cycle is 3.0 ns at every scan port, ``scan_en`` included, counted from
+the mean arrival of the chain's clock. In functional mode ``scan_en`` must be
+held at 0. The scan ports then keep 30% of their clock's period outside the
+block, 320 ps on the ``clk`` chains and 1.5 ns on the ``apb_pclk`` chain. The six
+flops of the two reset synchronizers have an asynchronous clear and are on no
+chain, and no chain ends on a synchronizer's first stage. ``make
+check-scan-flush`` shifts a pattern through every chain of the routed
+netlist.
+
+Hand-off views
+==============
 
 .. list-table::
    :header-rows: 1
@@ -89,18 +477,61 @@ holds these files, named after its top (``tmu`` or ``tmu_engine``):
    * - ``TOP_budgets.csv``
      - Delays outside the ports in each mode
 
-The constraints are written by ``flow/handoff_sdc.tcl`` on the routed level
-and source no other file. Each port delay names as its ``-reference_pin`` the
-register nearest the mean clock arrival of that corner, and the header states
-that arrival. In ``TOP_pg.v`` the sensor is on ``VDDS`` alone. ``pvt_sensor/``
-holds the sensor's LEF, Liberty and stub, and ``manifest.json`` gives the
-SHA-256 of every file, the commit and the sign-off run that judged it.
+``build/handoff/tmu/`` and ``build/handoff/engine/`` hold these files, named
+after their top (``tmu`` or ``tmu_engine``). ``pvt_sensor/`` holds the
+sensor's LEF, Liberty at SS, TT and FF and its stub, and ``manifest.json``
+gives the SHA-256 of every file, the commit and the sign-off run that judged
+it.
 
-``make handoff-check`` reads every view back and ends with
-``handoff-check: PASS`` or ``FAIL``. It compares the files with the manifest,
-times both levels in both modes at every corner in OpenSTA from the hand-off
-files alone and compares the worst slacks and the stated arrivals with the
-sign-off report, within 2% of the clock period. It also holds the Liberty
-views to the netlist's ports and the LEF and GDS to the DEF in KLayout. It
-takes about four minutes. ``tests/faults/handoff_damage.sh`` damages one view
-at a time in a scratch copy and shows that its check fails.
+``make handoff`` never reruns a layout stage. It stops when a view is missing,
+when a sign-off report in ``build/signoff/`` does not say ``PASS``, or when a
+file that a report lists has changed since that sign-off. The constraints are
+written by ``flow/handoff_sdc.tcl`` on the routed level with every number
+resolved, and they source no other file.
+
+``make handoff-check`` compares the files with the manifest, times both levels
+in both modes at every corner in OpenSTA from the hand-off files alone, and
+compares the worst slacks and the stated arrivals with the sign-off report
+within 2% of the clock period. It also holds the Liberty views to the
+netlist's ports and the LEF and GDS to the DEF in KLayout, and ends with
+``handoff-check: PASS`` or ``FAIL``. It took about three minutes on the
+layout of commit ``0017f89``, and passed.
+``tests/faults/handoff_damage.sh`` damages one view at a time in a scratch copy
+and shows that its check fails.
+
+What the views leave out
+========================
+
+* The head tables and the engines' banks are the kit's ``fakeram`` models.
+  Their GDS cells are empty and their timing views are typical only, derated
+  by 10% in every mode. You replace them with the memories of your own
+  library, whose timing must be at least as good as these views.
+* The sensor's GDS cell is empty as well. The analog team's layout takes its
+  place, and its LEF and Liberty here are the project's own, written to the
+  sensor's stated port timing (150 ps clock to output, 80 ps setup, 30 ps
+  hold on ``en`` and ``trim``).
+* Each Liberty view is written in a session of its own corner, from the
+  constraints without driving cells or derates, so the fast view carries its
+  own clock-to-output and you apply your own derates. The top's view is built
+  over the engines' views of the same corner.
+* The top's Liberty view leaves out path exceptions that use ``-through`` or
+  ``-to``, such as the maximum delay from the sensor's alarm, so some of its
+  arcs are tighter than the block's constraints. ``apb_prdata``,
+  ``apb_pready`` and ``apb_pslverr`` have combinational arcs from
+  ``apb_paddr``, ``apb_psel`` and ``apb_penable`` within the access phase.
+* The views carry no power model. The IR figures above use the estimates of
+  the specification.
+
+Known limits
+============
+
+* Requests to one bin are served in arrival order, so traffic on a single
+  context resolves about one request every ten cycles. The sustained rate of
+  one request every two cycles needs requests spread over bins.
+* Three walks in one bank take its port in a fixed turn, so a fourth walker on
+  that bank can wait until one of them ends, up to about 3,000 cycles for
+  1,024 entries. The latency targets assume no such pile-up.
+* A list word staged for its head-table write is written within 33 cycles,
+  and any word within 660 cycles. The second bound rests on reasoning, not on
+  a run.
+* The engine's ``VSS`` drop (0.48%) is close to its share of 0.5%.
