@@ -30,24 +30,30 @@ Each run writes its log to the build folder.
    * - ``tmu_lists_contexts``
      - 2 contexts, 2 sources, 1 tag, any-source
      - 9,611,613
-     - 70 s
+     - 69 s
    * - ``tmu_lists_tags``
      - 1 context, 2 sources, 2 tags, any-source and any-tag
      - 38,021,494
-     - 271 s
+     - 275 s
    * - ``tmu_pipeline``
-     - none, the walk outcome is free, five requests
-     - 13,945,096
-     - 356 s
+     - none, the walk outcome is free, four requests
+     - 1,708,721
+     - 35 s
+   * - ``tmu_pipeline_five``
+     - none, five requests without head-table errors
+     - 2,240,354
+     - 53 s
    * - ``tmu_pipeline_age``
      - none, three requests and reads of the outside engines
      - 222,526
      - 6 s
 
-The times leave out the compilation. The whole script takes about 13.5
-minutes. Idle fields are undefined in both models, so a state never differs by
-a value that is not in use, and reading such a value is an error. The age of a
-write-back word is undefined while its slot is empty.
+The times are those of these runs on this machine and leave out the
+compilation. The whole script takes about 10 minutes, and each run stays under
+the specification's 5 minutes for one model. Idle fields are undefined in both
+models, so a state never differs by a value that is not in use, and reading
+such a value is an error. The age of a write-back word is undefined while its
+slot is empty.
 
 Lists model
 ===========
@@ -113,21 +119,37 @@ registered state, with the pipeline edges of the specification. It holds:
   register. A word that waits in write-back storage counts as staged, because
   the model writes words straight from the storage.
 
-The sources send five requests after reset, at any edges. ``res_ready`` is a
-free input in every cycle. The hit position or miss of a walk is chosen when
-the walk starts, and one request of the five may see a corrected search word,
-a corrected other word or an uncorrectable word. The write threshold of the
-head-table port is 2 in the model, because three walkers can never hold four
-words in one SRAM, and the write-age limit is 2 read cycles (32 in the unit).
+The sources send ``REQUESTS`` requests after reset (five in the model file),
+at any edges. ``res_ready`` is a free input in every cycle. The hit position
+or miss of a walk is chosen when the walk starts, and while ``HEAD_ERRORS`` is
+true one request of the burst may see a corrected search word, a corrected
+other word or an uncorrectable word. The write threshold of the head-table
+port is 2 in the model, because three walkers can never hold four words in one
+SRAM, and the write-age limit is 2 read cycles (32 in the unit).
 
-In this run a word is never held across more than two reads, so the write-age
-rule never fires. The waiting word keeps its walker and its bin, and each of
-the two walkers that are left can read again only five cycles after its last
-read. A second run, ``tmu_pipeline_age``, therefore sends three requests and
-lets the two engines that the model leaves out read the head tables. Such a
-read can take any cycle in which the port would write only because no
-modelled engine has an eligible read. Its request writes nothing (an overflow
-or an uncorrectable word), so it changes no modelled state.
+With five requests and head-table errors the model has 13,945,096 states and
+takes 356 s at 4 threads, which is too long for one run. The script therefore
+checks it in two parts. ``tmu_pipeline`` sends four requests, which reaches
+every cover of the engines, the head-table port and the result merge.
+``tmu_pipeline_five`` sends five requests without head-table errors, because
+the refused pass needs five. A pass is refused when the header port holds a
+bin-2 request ahead of a bin-0 request, the window of engine 1 is full, and a
+younger bin-0 request waits in the post port. The window of engine 1 stays
+full that long only while a fifth request holds back the read of its request,
+either an earlier bin-2 request in flight or an engine-0 request that takes
+the read. Compared with the full run, the two parts leave out the sequences of
+five requests in which one request sees a head-table error. Errors are checked
+with up to four requests in ``tmu_pipeline`` and with three in the age run
+below.
+
+In these runs a word is never held across more than two reads, so the
+write-age rule never fires. The waiting word keeps its walker and its bin, and
+each of the two walkers that are left can read again only five cycles after
+its last read. A third run, ``tmu_pipeline_age``, therefore sends three
+requests and lets the two engines that the model leaves out read the head
+tables. Such a read can take any cycle in which the port would write only
+because no modelled engine has an eligible read. Its request writes nothing
+(an overflow or an uncorrectable word), so it changes no modelled state.
 
 The model checks these properties:
 
@@ -156,8 +178,8 @@ into the waiting word's SRAM, either that word or one of another walker that
 goes first. Each of the two other walkers can go first at most once, because
 its next word is stored at least seven cycles after its last one is written.
 The word is therefore written within 3 × (``WRITE_AGE_LIMIT`` + 1) = 9 cycles.
-The age run reaches an age of 8, and the five-request run holds no word for
-more than 4 cycles.
+The age run reaches an age of 8, and the full five-request model holds no word
+for more than 4 cycles, so neither part of it does.
 
 The same reasoning bounds the wait in the unit, where a word is written at
 most ``SLOTS`` × (``WRITE_AGE_LIMIT`` + 1) cycles after its response makes it
@@ -182,9 +204,11 @@ an old tail, a corrected word written back, an uncorrectable word answered, a
 paired write, a threshold write ahead of a read, a read ahead of a waiting
 word, a full result queue while ``res_ready`` is low, a write forced by its
 age ahead of a read, and a read of an outside engine ahead of a waiting word.
-The five-request run leaves out the last two, which need the outside reads.
-The age run leaves out the refused pass, the lost bank and the overflow, which
-need more requests.
+Every cover is reached by at least one run. The outside reads are in the age
+run only, so the last two covers are left out of the other runs.
+``tmu_pipeline`` also leaves out the refused pass, and ``tmu_pipeline_five``
+the corrected and the uncorrectable word. The age run leaves out the refused
+pass, the lost bank and the overflow, which need more requests.
 
 The model leaves out the pause and the alarm, the reset and the clearing, the
 registers and the ECC injection (it sets the error outcome directly), the
@@ -241,8 +265,9 @@ points of the design, which hold in both models:
   rewritten by the next append before it can be read.
 * The matching order does not depend on which free entry a miss takes.
 
-To see the checks fail, each change below was made in a copy of a model. Every
-copy failed with the check shown.
+To see the checks fail, each change below was made in a copy of a model run.
+Every copy failed with the check shown. The four-request run passes without
+the bin check of the pass, because the refused pass needs five requests.
 
 .. list-table::
    :header-rows: 1
@@ -252,33 +277,33 @@ copy failed with the check shown.
      - Failed check
      - States to the failure
    * - Result slot released when the result enters the queue
-     - Pipeline
+     - Pipeline, four requests
      - Result queue overflow
-     - 140,421
+     - 10,541
    * - Post first when both ports hand over at one edge
-     - Pipeline
+     - Pipeline, four requests
      - Result out of arrival order
-     - 35,207
+     - 10,463
    * - Free-map search without the entry taken in the cycle
-     - Pipeline
+     - Pipeline, four requests
      - Entry allocated twice
-     - 3,004
+     - 759
    * - One write-back word per walker
-     - Pipeline
+     - Pipeline, four requests
      - Write-back storage overflow
-     - 32,232
+     - 6,171
    * - Request that writes nothing keeps its bin in flight
-     - Pipeline
+     - Pipeline, four requests
      - No progress with ``res_ready`` at 1
-     - 7,741
+     - 3,718
    * - Pass without the bin check of the older port
-     - Pipeline
+     - Pipeline, five requests
      - Result out of arrival order
-     - 4,608,798
+     - 993,564
    * - Bin released at the response
-     - Pipeline
+     - Pipeline, four requests
      - Entry in no list or in two lists
-     - 41,805
+     - 952
    * - Bin released at the response
      - Lists
      - Bin at rest differs from its reference lists

@@ -37,14 +37,25 @@ check() {
   fi
 }
 
+# Copy a model with some of its constants set
+sized_copy() {
+  local source=$1
+  local target=$2
+  shift 2
+  cp "$source" "$target"
+  for setting in "$@"; do
+    local name=${setting%%=*}
+    if [ "$(grep -c "^  $name: .*;$" "$target")" -ne 1 ]; then
+      echo "run.sh: constant $name is not in $target exactly once" >&2
+      exit 1
+    fi
+    sed -i "s/^  $name: .*;$/  $name: ${setting#*=};/" "$target"
+  done
+}
+
 # Lists model, once with contexts and any-source, once with both wildcards
-cp "$models/tmu_lists.m" "$build/tmu_lists_contexts.m"
-sed -e 's/^  CONTEXTS: 2;$/  CONTEXTS: 1;/' -e 's/^  TAGS: 1;$/  TAGS: 2;/' \
-  "$models/tmu_lists.m" > "$build/tmu_lists_tags.m"
-if ! grep -q '^  CONTEXTS: 1;$' "$build/tmu_lists_tags.m" || ! grep -q '^  TAGS: 2;$' "$build/tmu_lists_tags.m"; then
-  echo "run.sh: cannot set the key sizes of the lists model" >&2
-  exit 1
-fi
+sized_copy "$models/tmu_lists.m" "$build/tmu_lists_contexts.m" CONTEXTS=2 TAGS=1
+sized_copy "$models/tmu_lists.m" "$build/tmu_lists_tags.m" CONTEXTS=1 TAGS=2
 check tmu_lists_contexts "$build/tmu_lists_contexts.m" stuck
 check tmu_lists_tags "$build/tmu_lists_tags.m" stuck
 
@@ -61,18 +72,18 @@ drop_covers() {
   done
 }
 
-# Pipeline model, once with five requests, once with three and the reads of
-# the engines outside the model
-cp "$models/tmu_pipeline.m" "$build/tmu_pipeline.m"
-drop_covers "$build/tmu_pipeline.m" "write forced by its age" "read of an outside engine ahead of a waiting word"
-sed -e 's/^  REQUESTS: 5;$/  REQUESTS: 3;/' -e 's/^  OUTSIDE_READS: false;$/  OUTSIDE_READS: true;/' \
-  "$models/tmu_pipeline.m" > "$build/tmu_pipeline_age.m"
-if ! grep -q '^  REQUESTS: 3;$' "$build/tmu_pipeline_age.m" || ! grep -q '^  OUTSIDE_READS: true;$' "$build/tmu_pipeline_age.m"; then
-  echo "run.sh: cannot set the requests and outside reads of the pipeline model" >&2
-  exit 1
-fi
+# Pipeline model with four requests, with five and no head-table errors,
+# and with three and the reads of the engines outside the model
+age_cover="write forced by its age"
+outside_cover="read of an outside engine ahead of a waiting word"
+sized_copy "$models/tmu_pipeline.m" "$build/tmu_pipeline.m" REQUESTS=4
+drop_covers "$build/tmu_pipeline.m" "$age_cover" "$outside_cover" "pass refused for a bin of the older port"
+sized_copy "$models/tmu_pipeline.m" "$build/tmu_pipeline_five.m" REQUESTS=5 HEAD_ERRORS=false
+drop_covers "$build/tmu_pipeline_five.m" "$age_cover" "$outside_cover" "corrected word written back" "uncorrectable word answered"
+sized_copy "$models/tmu_pipeline.m" "$build/tmu_pipeline_age.m" REQUESTS=3 OUTSIDE_READS=true
 drop_covers "$build/tmu_pipeline_age.m" "pass refused for a bin of the older port" "walker loses its bank" "overflow"
 check tmu_pipeline "$build/tmu_pipeline.m" off
+check tmu_pipeline_five "$build/tmu_pipeline_five.m" off
 check tmu_pipeline_age "$build/tmu_pipeline_age.m" off
 
 if [ "$failed" -ne 0 ]; then

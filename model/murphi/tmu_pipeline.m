@@ -9,6 +9,7 @@ const
   WRITE_AGE_LIMIT: 2;
   REQUESTS: 5;
   OUTSIDE_READS: false;
+  HEAD_ERRORS: true;
   OUTSTANDING: REQUESTS;
   DATA_CHOICES: 3*(ENTRIES+1)+1;
   NO_REQUEST: 0;
@@ -360,7 +361,7 @@ begin
   u.action := port_action();
 
   -- one request of the burst sees a head-table error
-  u.ecc_free := !u.ecc_seen;
+  u.ecc_free := HEAD_ERRORS & !u.ecc_seen;
   for w: walker_t do
     if u.credit[w].phase = CREDIT_ENGINE | u.credit[w].phase = CREDIT_WRITE then
       if u.credit[w].ecc != ECC_CLEAN then
