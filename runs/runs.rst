@@ -263,3 +263,23 @@ that the run did not record.
      - 0
      - 5,906.5 um2
      - 64.0%
+   * - *Release sign-off*, fresh clone, ``--release``
+     - engine
+     - GDS
+     - +51.9 ps (sign-off)
+     - 0
+     - +13.1 ps (sign-off)
+     - 0
+     - 0
+     - 3,387.9 um2
+     - 54.5%
+   * - *Release sign-off*, fresh clone, ``--release``
+     - tmu
+     - GDS
+     - +80.0 ps (sign-off)
+     - 0
+     - +13.1 ps (sign-off)
+     - 0
+     - 0
+     - 5,906.5 um2
+     - 64.0%
