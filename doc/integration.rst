@@ -9,9 +9,10 @@ block's supply pins are its M9 straps. You place it in R0, because its ports
 are assigned to fixed edges for the receive pipeline, the host command
 queue, the DMA engine and the APB fabric.
 
-Unless a figure names another run, it comes from the layout that ``make
-layout`` builds at commit ``0017f89``, which is the signed-off layout, and
-from ``make handoff`` on that layout. ``make handoff`` collects the views
+Unless a figure names another run, it comes from the release sign-off of
+1.0 and from ``make handoff`` on its build (*Release sign-off* in ``runs/``).
+Its layout is the one that ``make layout`` builds from commit ``0017f89``
+on. ``make handoff`` collects the views
 under ``build/handoff/`` and ``make handoff-check`` reads them back.
 
 Outline and layers
@@ -271,7 +272,7 @@ shared by the sensor and the core.
 
 The static drop inside the block, with the bumps as ideal sources, was 0.81%
 on ``VDD``, 0.99% on ``VSS`` and 0.29% on ``VDDS`` at the top, and 0.39% and
-0.48% inside an engine (top and engine sign-off of the fifth run). The
+0.48% inside an engine (release sign-off of each level). The
 specification allows 2.5% on ``VDD`` and ``VSS`` and 2.0% on ``VDDS``, so up
 to 0.7% of ``VDD`` and ``VSS`` drop and 1.7% of ``VDDS`` drop are left for the
 bumps, the package and the level above. These figures rest on estimated
@@ -494,8 +495,8 @@ in both modes at every corner in OpenSTA from the hand-off files alone, and
 compares the worst slacks and the stated arrivals with the sign-off report
 within 2% of the clock period. It also holds the Liberty views to the
 netlist's ports and the LEF and GDS to the DEF in KLayout, and ends with
-``handoff-check: PASS`` or ``FAIL``. It took about three minutes on the
-layout of commit ``0017f89``, and passed.
+``handoff-check: PASS`` or ``FAIL``. It takes about three minutes, and it
+passed on the release build.
 ``tests/faults/handoff_damage.sh`` damages one view at a time in a scratch copy
 and shows that its check fails.
 
