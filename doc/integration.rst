@@ -12,8 +12,8 @@ queue, the DMA engine and the APB fabric.
 Unless a figure names another run, it comes from the release sign-off of
 1.0 and from ``make handoff`` on its build (*Release sign-off* in ``runs/``).
 Its layout is the one that ``make layout`` builds from commit ``0017f89``
-on. ``make handoff`` collects the views
-under ``build/handoff/`` and ``make handoff-check`` reads them back.
+on. ``make handoff`` collects the views under ``build/handoff/`` and ``make
+handoff-check`` reads them back.
 
 Outline and layers
 ==================
@@ -266,16 +266,18 @@ straps are 2.0 um wide, one pair every 6.4 um.
 ``VDDS`` is the sensor's quiet supply at the core voltage. It is a net of its
 own from its bump down to the sensor and never touches ``VDD`` inside the
 block. You must feed it from its own supply, never join it to ``VDD`` on the
-die, and keep it a separate net in your LVS. In ``tmu_pg.v`` the sensor is on ``VDDS`` alone, and
-``make handoff-check`` confirms that ``VDDS`` feeds nothing else. ``VSS`` is
+die, and keep it a separate net in your LVS. In ``tmu_pg.v`` the sensor is
+on ``VDDS`` alone, and ``make handoff-check`` confirms that ``VDDS`` feeds
+nothing else. ``VSS`` is
 shared by the sensor and the core.
 
 The static drop inside the block, with the bumps as ideal sources, was 0.81%
 on ``VDD``, 0.99% on ``VSS`` and 0.29% on ``VDDS`` at the top, and 0.39% and
-0.48% inside an engine (release sign-off of each level). The
-specification allows 2.5% on ``VDD`` and ``VSS`` and 2.0% on ``VDDS``, so up
-to 0.7% of ``VDD`` and ``VSS`` drop and 1.7% of ``VDDS`` drop are left for the
-bumps, the package and the level above. These figures rest on estimated
+0.48% inside an engine (release sign-off of each level). The drops of the
+two levels add, so the unit drops at most 1.20% on ``VDD`` and 1.47% on
+``VSS``. Against the specification's 2.5% on ``VDD`` and ``VSS`` and 2.0% on
+``VDDS``, this leaves 1.30%, 1.03% and 1.71% for the bumps, the package and
+your supply network. These figures rest on estimated
 macro powers (2.5 mW a bank, 3.0 mW a head table, 0.8 mW for the sensor) and
 are estimates.
 
@@ -335,8 +337,7 @@ as this block's mean arrival, so build their trees to the same arrival at
 each corner (341.9 ps at SS). A difference moves the budget. For an input,
 each picosecond by which your launching register is early is setup margin
 gained and hold margin lost at the block, and for an output it is the
-reverse. The block itself needs nothing else from your clock: it has no clock
-output, no generated clock and no clock gate at its ports.
+reverse. The block has no clock output and no generated clock.
 
 .. list-table::
    :header-rows: 1
