@@ -29,7 +29,7 @@ the testbench, the flow or the sign-off configuration.
        layout.
    * - ``dc06c4e``
      - The release sign-off's commit
-   * - ``v1.0``
+   * - ``v1.0`` (``611774c``)
      - The release, with these notes
 
 What the release holds
