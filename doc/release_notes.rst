@@ -204,7 +204,8 @@ Open
 
 * The locked limits were not compared inside the release run, because the
   fresh clone stood outside the folder that holds them (the ``lock`` check
-  gave N/A). ``signoff lock`` passed on the same commit in the working copy.
+  gave N/A). The same commit passed ``signoff run --only lock`` at both
+  levels in a clone beside that folder.
 * The twelve bench runs are to take under 40 s together. They took 37.5 s
   inside the engine's release run and 40.8 s inside the top's.
 * The protocol models' ``tmu_lists_tags`` run takes 275 s, close to the five
