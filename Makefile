@@ -124,13 +124,24 @@ early-engine: $(ENGINE_PLACED)
 early-tmu: $(TMU_PLACED)
 	signoff run signoff/tmu.toml --early $<
 
-# CI sequence, in order. The layout flow gives ci-place-engine (the engine through placement)
-# and ci-floorplan-check (both levels against the floorplan and scan targets). The top's early
-# run takes its placed layout and the engine's views of every corner.
-CI_STEPS ?= ci-bench model-test synth-engine ci-place-engine equiv-engine early-engine engine-views synth-tmu ci-floorplan-check early-tmu
+# CI sequence. The layout flow gives ci-place-engine (the engine through placement) and
+# ci-floorplan-check (both levels against the floorplan and scan targets). The top's early run
+# takes its placed layout and the engine's views of every corner. The bench checks share no
+# files with the other steps, so they run beside them and their log is printed at the end.
+CI_STEPS ?= model-test synth-engine ci-place-engine equiv-engine early-engine engine-views synth-tmu ci-floorplan-check early-tmu
 
 ci:
-	@for step in $(CI_STEPS); do echo "ci: $$step"; $(MAKE) --no-print-directory $$step; done
+	@mkdir -p $(BUILD)
+	@echo "ci: ci-bench, beside the other steps"
+	@$(MAKE) --no-print-directory ci-bench > $(BUILD)/ci-bench.log 2>&1 & bench=$$!; \
+	failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; failed=1; break; }; \
+	done; \
+	wait $$bench || { echo "ci: ci-bench failed"; failed=1; }; \
+	cat $(BUILD)/ci-bench.log; \
+	exit $$failed
 
 # Both levels' bench runs side by side, since each spends most of its time compiling the bench
 # on a few cores. Each log is printed once its run has ended.
