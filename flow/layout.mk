@@ -83,7 +83,7 @@ $(addprefix $$($(2)_LAYOUT)/,$(3)) &: $$($(2)_LAYOUT)/$(basename $(firstword $(3
 	@$$(call $(1)_run,$(4))
 endef
 
-.PHONY: layout layout-engine layout-tmu engine-views tmu-views layout-pictures layout-check layout-check-routed layout-clocks ci-place-engine ci-floorplan-check
+.PHONY: layout layout-engine layout-tmu engine-views tmu-views layout-pictures layout-check layout-check-routed layout-check-files layout-check-routed-files layout-clocks ci-place-engine ci-floorplan-check
 
 # the build's later steps take the placed levels
 ENGINE_PLACED := $(ENGINE_LAYOUT)/5_detail.def
@@ -294,12 +294,20 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call layout_clocks,$(corner))))
 
 # placed and routed levels against the floorplan and scan targets
 layout-check: $(ENGINE_LAYOUT)/5_detail.def $(TMU_LAYOUT)/5_detail.def $(ENGINE_LAYOUT)/chains.tcl $(ENGINE_LEF)
+	@$(MAKE) --no-print-directory layout-check-files
+
+# the routed levels against the same targets, with the chains through the tree and the repairs
+layout-check-routed: $(ENGINE_LAYOUT)/final.def $(TMU_LAYOUT)/final.def $(ENGINE_LAYOUT)/chains.tcl $(ENGINE_LEF)
+	@$(MAKE) --no-print-directory layout-check-routed-files
+
+# The same checks on the files as they stand, which never start a layout stage. The sign-off's
+# faults run these in a copy that holds only the files that they name.
+layout-check-files:
 	$(LAYOUT_PYTHON) scripts/check_floorplan.py engine --layout $(ENGINE_LAYOUT) --platform $(PLATFORM_DIR)
 	$(LAYOUT_PYTHON) scripts/check_floorplan.py tmu --layout $(TMU_LAYOUT) --platform $(PLATFORM_DIR) \
 	  --engine-layout $(ENGINE_LAYOUT) --lef $(SENSOR_LEF) $(ENGINE_LEF)
 
-# the routed levels against the same targets, with the chains through the tree and the repairs
-layout-check-routed: $(ENGINE_LAYOUT)/final.def $(TMU_LAYOUT)/final.def $(ENGINE_LAYOUT)/chains.tcl $(ENGINE_LEF)
+layout-check-routed-files:
 	$(LAYOUT_PYTHON) scripts/check_floorplan.py engine --layout $(ENGINE_LAYOUT) --platform $(PLATFORM_DIR) \
 	  --def $(ENGINE_LAYOUT)/final.def
 	$(LAYOUT_PYTHON) scripts/check_floorplan.py tmu --layout $(TMU_LAYOUT) --platform $(PLATFORM_DIR) \

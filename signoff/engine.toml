@@ -78,5 +78,6 @@ load_ff = 4.0
 [[fault]]
 name = "engine_port_off_edge"
 build = "python3 tests/faults/move_port.py build/engine/layout/5_detail.def"
-command = "make layout-check"
+command = "make layout-check-files"
 says = "FAIL pin sides"
+needs = ["build/engine/layout/3_place.def", "build/engine/layout/5_detail.def", "build/tmu/layout/3_place.def", "build/tmu/layout/5_detail.def"]

@@ -170,5 +170,6 @@ says = "xprop: hdr_ready is x at"
 [[fault]]
 name = "top_port_off_edge"
 build = "python3 tests/faults/move_port.py build/tmu/layout/final.def"
-command = "make layout-check-routed"
+command = "make layout-check-routed-files"
 says = "FAIL pin sides"
+needs = ["build/engine/layout/3_place.def", "build/engine/layout/final.def", "build/tmu/layout/3_place.def", "build/tmu/layout/final.def"]
