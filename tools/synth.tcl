@@ -12,7 +12,7 @@ foreach key {top files sdc out platform} {
         error "synth.tcl: $key=... is missing"
     }
 }
-foreach key {blackbox macros} {
+foreach key {blackbox macros ungated} {
     if {![info exists option($key)]} {
         set option($key) {}
     }
@@ -47,7 +47,7 @@ foreach vt {L R SL} {
 }
 
 # Map only to LVT flops that have a scan twin, because the layout flow swaps every flop for its SDFH twin.
-# The platform's own bars stay, and scan cells and clock gates are left to that flow.
+# The platform's own bars stay, scan cells are left to that flow, and clock gates are the LVT ICGx1 alone.
 set_dont_use {
     DFF*_ASAP7_75t_R
     DFF*_ASAP7_75t_SL
@@ -56,7 +56,8 @@ set_dont_use {
     DHLx*_ASAP7_75t_*
     DLLx*_ASAP7_75t_*
     SDF*
-    ICG*
+    ICG*_ASAP7_75t_R
+    ICG*_ASAP7_75t_SL
     *x1p*_ASAP7*
     *xp*_ASAP7*
 }
@@ -66,6 +67,21 @@ set_dont_use {
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+
+# Gate the clock of every group of 8 or more register bits that shares an enable, except the registers
+# that the design's list names. The gate's test enable is tied low here and joins scan_en in the layout flow.
+set ungated {}
+if {$option(ungated) ne ""} {
+    set list [open $option(ungated)]
+    foreach line [split [read $list] \n] {
+        set line [string trim [regsub {#.*$} $line {}]]
+        if {$line ne ""} {
+            lappend ungated $line
+        }
+    }
+    close $list
+}
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8 -except $ungated
 
 # read the design
 set sources {}
@@ -92,9 +108,10 @@ foreach clock [all_clocks] {
     set_clock_latency 0 $clock
 }
 
-# synthesize and keep the stages for the equivalence check
-file delete -force $out/stages
+# synthesize and keep the stages and the clock-gating hints for the equivalence check
+file delete -force $out/stages $out/hints
 synthesize -stages $out/stages
+write_hints $out/hints
 
 # write the netlist and the reports
 write_netlist $out/synth.v

@@ -15,9 +15,10 @@ space := $(empty) $(empty)
 comma := ,
 quoted = $(subst $(space),$(comma)$(space),$(strip $(foreach word,$(1),'$(word)')))
 
-# synthesis: $(1) top, $(2) file list, $(3) SDC, $(4) output folder, $(5) black boxes, $(6) macro Liberty
+# synthesis: $(1) top, $(2) file list, $(3) SDC, $(4) output folder, $(5) black boxes, $(6) macro Liberty,
+# $(7) list of registers without a clock gate
 synthesize = gatesyn tools/synth.tcl top=$(1) files=$(2) sdc=$(3) out=$(4) platform=$(PLATFORM_DIR) \
-  blackbox="$(strip $(5))" macros="$(strip $(6))" > $(4)/synth.log 2>&1 \
+  blackbox="$(strip $(5))" macros="$(strip $(6))" ungated="$(strip $(7))" > $(4)/synth.log 2>&1 \
   || { tail -20 $(4)/synth.log; exit 1; }
 
 # summary line of a synthesis log
