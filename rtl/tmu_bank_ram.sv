@@ -10,6 +10,7 @@ module tmu_bank_ram (
 );
 
   logic [tmu_pkg::ENTRY_BITS-1:0] ram_data;
+  logic                           read_done;
 
   fakeram_256x128 u_ram (
     .clk     (clk),
@@ -20,11 +21,17 @@ module tmu_bank_ram (
     .rd_out  (ram_data)
   );
 
-  // The macro output is valid only in the cycle after a read. The capture
-  // register loads every cycle, because a walker uses it only in the cycle
-  // after its own read and an enable would cost a mux on every bit.
+  // The macro output is valid only in the cycle after a read, and a walker
+  // uses the capture register only in the cycle after its own read. The
+  // register loads only then, so synthesis stops its clock in idle cycles.
   always_ff @(posedge clk) begin
-    read_data <= ram_data;
+    read_done <= enable & ~write;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_done) begin
+      read_data <= ram_data;
+    end
   end
 
 endmodule

@@ -105,14 +105,18 @@ module tmu_free_map
   // compare a release with an untaken candidate
   assign release_lower = freeing & (~candidate_valid | (freeing_index < candidate));
 
-  // update map
+  // Update the map a group at a time. Only the candidate's group and the
+  // released entry's group can change, so each group loads under its own
+  // enable, and synthesis gives the other groups a stopped clock.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free <= '1;
     end else begin
       for (int g = 0; g < GROUPS; g++) begin
-        for (int b = 0; b < GROUP_BITS; b++) begin
-          free[g * GROUP_BITS + b] <= (free[g * GROUP_BITS + b] & ~(take & candidate_group[g] & candidate_bit[b])) | (release_group[g] & release_bit[b]);
+        if (candidate_group[g] | release_group[g]) begin
+          for (int b = 0; b < GROUP_BITS; b++) begin
+            free[g * GROUP_BITS + b] <= (free[g * GROUP_BITS + b] & ~(take & candidate_group[g] & candidate_bit[b])) | (release_group[g] & release_bit[b]);
+          end
         end
       end
     end
