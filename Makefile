@@ -52,19 +52,20 @@ synth-engine: $(ENGINE_SYNTH)/synth.v
 TMU_SYNTH := $(BUILD)/tmu/synth
 TMU_RTL = $(call design_files,design.json)
 TMU_SDC := constraints/tmu.sdc
+TMU_UNGATED := designs/tmu_ungated.txt
 TMU_ENGINE_VIEW ?=
 SENSOR_VIEW := $(wildcard views/pvt_sensor/pvt_sensor_ss.lib)
 TMU_MACROS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(SENSOR_VIEW) $(TMU_ENGINE_VIEW)
 TMU_BOXES = $(if $(TMU_ENGINE_VIEW),,tmu_engine) $(if $(SENSOR_VIEW),,pvt_sensor)
 
 $(TMU_SYNTH)/inputs.sha256: FORCE
-	$(call stamp,design.json $(TMU_RTL) $(TMU_SDC) $(TMU_MACROS) $(SLOW_CELL_LIBS) \
+	$(call stamp,design.json $(TMU_RTL) $(TMU_SDC) $(TMU_UNGATED) $(TMU_MACROS) $(SLOW_CELL_LIBS) \
 	  tools/synth.tcl tools/tools.mk,tmu $(TMU_BOXES))
 
 $(TMU_SYNTH)/synth.v: $(TMU_SYNTH)/inputs.sha256
 	@echo "synthesis of tmu, black boxes: $(strip $(TMU_BOXES))"
 	@printf '%s\n' $(TMU_RTL) > $(TMU_SYNTH)/files.f
-	@$(call synthesize,tmu,$(TMU_SYNTH)/files.f,$(TMU_SDC),$(TMU_SYNTH),$(TMU_BOXES),$(TMU_MACROS))
+	@$(call synthesize,tmu,$(TMU_SYNTH)/files.f,$(TMU_SDC),$(TMU_SYNTH),$(TMU_BOXES),$(TMU_MACROS),$(TMU_UNGATED))
 	@$(call synthesis_summary,$(TMU_SYNTH))
 
 synth-tmu: $(TMU_SYNTH)/synth.v
@@ -84,7 +85,7 @@ $(ENGINE_EQUIV)/passed: $(ENGINE_EQUIV)/inputs.sha256
 	@mkdir -p $(ENGINE_EQUIV)/in
 	@$(call reference,tmu_engine,$(ENGINE_RTL),$(SLOW_CELL_LIBS) $(ENGINE_MACROS),scan_out,$(ENGINE_EQUIV)/in/ref.v)
 	@python3 tools/equivalence/remove_ports.py $(EQUIV_NETLIST) tmu_engine $(ENGINE_EQUIV)/in/net.v scan_out
-	@cp -r $(ENGINE_SYNTH)/stages $(ENGINE_EQUIV)/in/stages
+	@cp -r $(ENGINE_SYNTH)/hints $(ENGINE_EQUIV)/in/hints
 	@$(call equivalence_job,tmu_engine,clk,$(SLOW_CELL_LIBS) $(ENGINE_MACROS),$(EQUIV_BUDGET_S),$(ENGINE_EQUIV)/job.yaml)
 	@$(call equivalence,$(ENGINE_EQUIV))
 	@touch $@

@@ -7,7 +7,7 @@ proc registers_to_lvt {} {
   set swapped 0
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {![regexp {^((?:SDF|DFF|DHL|DLL)\w*_ASAP7_75t_)(R|SL)$} $name -> stem vt]} {
+    if {![regexp {^((?:SDF|DFF|DHL|DLL|ICG)\w*_ASAP7_75t_)(R|SL)$} $name -> stem vt]} {
       continue
     }
     set master [$db findMaster ${stem}L]

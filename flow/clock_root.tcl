@@ -22,7 +22,9 @@ detailed_placement
 lassign [$root getLocation] x y
 puts [format "clock: root %s of %s at (%.2f, %.2f)" [$root getName] $port [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 
-# The trees are built on the named nets alone, so the other clocks' ports go in too.
+# The trees are built on the named nets alone, so the other clocks' ports go
+# in too. The clock gates stay sinks of these trees: each drives at most eight
+# flops without a tree of its own, and the builder counts the time behind a gate.
 set tree_nets [list [$root_net getName]]
 foreach other $clock_other_ports {
   lappend tree_nets [[[$block findBTerm $other] getNet] getName]

@@ -1,11 +1,11 @@
 # Engine settings from the clock tree on
 
-# clock tree on LVT, with the banks as leaves of their own
+# clock tree and clock gates on LVT, with the banks as leaves of their own
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 25
 set clock_tree_options {}
-set register_bars {SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}
+set register_bars {SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL}
 set setup_margin 10
 
 # hold and routing

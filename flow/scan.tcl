@@ -72,6 +72,35 @@ proc swap_scan_flops {} {
   return $swapped
 }
 
+# Drive the test enable of every clock gate from scan_en, so that shift clocks
+# every flop. Synthesis leaves the pin on a tie, which goes once nothing reads it.
+proc connect_gate_test_enables {} {
+  set block [ord::get_db_block]
+  set enable [port_net scan_en]
+  set ties {}
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [$inst findITerm SE]
+    set old [$pin getNet]
+    if {$old ne "NULL" && $old ne $enable} {
+      $pin disconnect
+      if {[lsearch -exact $ties $old] < 0} {
+        lappend ties $old
+      }
+    }
+    $pin connect $enable
+    incr gates
+  }
+  foreach net $ties {
+    remove_tie_tree $net
+  }
+  puts "scan: $gates clock gates enabled by scan_en"
+  return $gates
+}
+
 # Follow a clock pin back through buffers, inverters and clock gates to its port.
 proc clock_port {iterm} {
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -134,7 +163,23 @@ proc first_stage {inst port} {
   return 0
 }
 
-# Scan flops of one clock port, in serpentine order over bands of rows.
+# Give the clock gate that drives a flop's clock pin, or an empty string.
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Scan flops of one clock port, in serpentine order over bands of rows. The
+# flops behind one clock gate follow each other at the gate's place, so that
+# most scan links join flops of one clock leaf and need no hold delay.
 proc scan_flops {port band} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -146,12 +191,16 @@ proc scan_flops {port band} {
     if {[clock_port [$inst findITerm CLK]] ne $port} {
       continue
     }
+    set gate [clock_gate_of $inst]
     lassign [$inst getLocation] x y
-    set row [expr {int($y / ($band * $dbu))}]
-    set key [expr {$row % 2 ? -$x : $x}]
-    lappend rows [list $row $key $inst]
+    lassign [expr {$gate eq "" ? [list $x $y] : [$gate getLocation]}] group_x group_y
+    set row [expr {int($group_y / ($band * $dbu))}]
+    set key [expr {$row % 2 ? -$group_x : $group_x}]
+    set inner [expr {$row % 2 ? -$x : $x}]
+    lappend rows [list $row $key $inner $inst]
   }
-  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $rows]] {lindex $entry 2}]
+  set ordered [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $rows]]]
+  return [lmap entry $ordered {lindex $entry 3}]
 }
 
 # Stitch one chain. Segments are flops, or {engine INSTANCE CHAIN} for a

@@ -11,8 +11,9 @@ read_db $::env(LAYOUT_DIR)/1_floorplan.odb
 read_constraints $::env(SDC)
 source $::env(FLOW_DIR)/timing.tcl
 
-# swap and recheck
+# swap, open the clock gates in shift, and recheck
 swap_scan_flops
+connect_gate_test_enables
 check_endpoints
 check_supplies $supply_nets -floorplanning
 

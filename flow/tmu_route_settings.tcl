@@ -7,7 +7,7 @@ set clock_root {clk 128.0 216.3}
 set clock_other_ports {apb_pclk}
 set clock_max_skew 25
 set clock_tree_options {}
-set register_bars {SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}
+set register_bars {SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL}
 set setup_margin 10
 
 # hold and routing
