@@ -26,6 +26,11 @@ PIN_CLEARANCE = 2.0
 TAP_DISTANCE = 20.0
 PLACEMENT_GROWTH = 1.04
 
+# Width of the engine's outline at RTL freeze. The outline stays, so that a
+# later netlist drops into the top's place, and the width that the target
+# utilization would give is only reported.
+ENGINE_WIDTH = 81.216
+
 # top targets
 ASPECT = 1.5
 CHANNEL = 12.0
@@ -219,8 +224,14 @@ def plan_engine(args):
         placed = (logic + scan_delta) * PLACEMENT_GROWTH + taps
         core_area = (placed + bank_area) / UTILIZATION
         width = snap_up(core_area / height, 8 * SITE_WIDTH)
+    log(f"area: scan +{scan_delta:.1f}, taps {taps:.1f}, placed {placed:.1f} um2, {UTILIZATION:.0%} gives {width:.3f} x {height:.3f} um")
+
+    # keep the outline of RTL freeze
+    derived_width = width
+    width = ENGINE_WIDTH
     spine = width - 2 * bank_width
-    log(f"area: scan +{scan_delta:.1f}, taps {taps:.1f}, placed {placed:.1f} um2, core {width:.3f} x {height:.3f} um, spine {spine:.2f} um")
+    estimate = (placed + bank_area) / (width * height)
+    log(f"core {width:.3f} x {height:.3f} um, utilization estimate {estimate:.1%}, spine {spine:.2f} um")
     if spine < 20.0:
         fail(f"spine of {spine:.2f} um is too narrow")
 
@@ -249,6 +260,8 @@ def plan_engine(args):
         "die": [0.0, 0.0, um(width), um(height)],
         "core": [0.0, 0.0, um(width), um(height)],
         "utilization_target": UTILIZATION,
+        "derived_width_um": um(derived_width),
+        "utilization_estimate": round(estimate, 4),
         "logic_area_um2": um(logic),
         "flops": flops,
         "scan_delta_um2": um(scan_delta),

@@ -152,9 +152,11 @@ def check_utilization(layout, plan, macros, level):
         cells += width * height
     utilization = cells / core_area
     if level == "engine":
+        estimate = plan["utilization_estimate"]
         target = plan["utilization_target"]
-        report("utilization", abs(utilization - target) <= 0.02,
-               f"{100 * utilization:.1f}% of the core after global placement, target {100 * target:.0f}% within 2 points")
+        report("utilization", abs(utilization - estimate) <= 0.02,
+               f"{100 * utilization:.1f}% of the core after global placement, floorplan estimate {100 * estimate:.1f}% within 2 points "
+               f"(the outline of RTL freeze, where {100 * target:.0f}% gave a width of {plan['derived_width_um']:.3f} um)")
     else:
         estimate = plan["utilization_estimate"]
         report("utilization", abs(utilization - estimate) <= 0.03,
