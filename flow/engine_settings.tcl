@@ -10,8 +10,10 @@ set macro_halo {2.0 1.0}
 set tap_distance 20
 set supply_nets {VDD VSS}
 
-# placement
-set place_density 0.55
+# Placement. With the clock gates in the spine, a density of 0.55 overflowed
+# global routing at the crossbar, and 0.50 left no bin above capacity.
+set place_density 0.50
+set place_repair_overflow 1
 set port_buffer BUFx2_ASAP7_75t_R
 
 # spare clusters for a metal-only ECO, about 1% of the cells. ASAP7 has no

@@ -12,7 +12,7 @@ source $::env(FLOW_DIR)/timing.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # place for timing
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow $place_repair_overflow
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -11,8 +11,11 @@ set sensor_halo 5.0
 set tap_distance 20
 set supply_nets {VDD VSS VDDS}
 
-# placement
+# Placement. Timing-driven placement changes no cell here: its early buffers on
+# the long buses were most of the repair cells of release 1.0, and the repair
+# after placement buffers each net once, where it lies.
 set place_density 0.45
+set place_repair_overflow 0
 set port_buffer BUFx2_ASAP7_75t_R
 
 # spare clusters for a metal-only ECO, about 1% of the cells. ASAP7 has no
