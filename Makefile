@@ -169,7 +169,7 @@ model-test:
 SIGNOFF_BUILDS ?= synth-engine synth-tmu layout
 SIGNOFF_FLAGS ?=
 
-OWN_CHECKS ?= check-flat-timing check-scan-flush check-xprop check-slvt check-halo layout-clocks layout-check
+OWN_CHECKS ?= check-flat-timing check-scan-flush check-xprop check-xprop-gates check-slvt check-halo layout-clocks layout-check
 
 signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_BUILDS)

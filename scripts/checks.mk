@@ -2,7 +2,7 @@
 
 include tools/checks_tools.mk
 
-.PHONY: check-flat-timing check-scan-flush check-xprop check-slvt check-halo
+.PHONY: check-flat-timing check-scan-flush check-xprop check-xprop-gates check-slvt check-halo report-gating
 
 CHECKS_DIR ?= build/checks
 CHECK_TOP_LAYOUT ?= build/tmu/layout
@@ -91,6 +91,23 @@ check-xprop:
 	[ "$$(tail -1 $$log)" = "XPROP PASS" ] || status=1; \
 	$(call check_verdict,$@,$$status)
 
+# The same four-state run on the routed netlists of both levels with the kit's cell models,
+# whose clock-gate latches start unknown like every flop
+check-xprop-gates: $(SCAN_CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)/xprop_gates
+	@for file in $(CHECK_TOP_NETLIST) $(CHECK_ENGINE_NETLIST); do \
+	  test -r $$file || { echo "check-xprop-gates: $$file not readable"; echo "$@: FAIL"; exit 1; }; \
+	done
+	@printf '%s\n' $(GATE_SIM_OPTIONS) $(SCAN_CELL_MODELS) $(XPROP_MODELS) $(CHECK_ENGINE_NETLIST) $(CHECK_TOP_NETLIST) \
+	  tests/xprop/tmu_xprop_tb.sv > $(CHECKS_DIR)/xprop_gates/files.f
+	@log=$(CHECKS_DIR)/xprop_gates/xprop.log; \
+	echo "check-xprop-gates: simulating $(CHECK_TOP_NETLIST) and $(CHECK_ENGINE_NETLIST), log $$log"; \
+	status=0; \
+	$(call simulate,$(CHECKS_DIR)/xprop_gates/files.f,tmu_xprop_tb,,$$log) || status=1; \
+	grep '^xprop:' $$log || tail -20 $$log; \
+	[ "$$(tail -1 $$log)" = "XPROP PASS" ] || status=1; \
+	$(call check_verdict,$@,$$status)
+
 # SLVT share over the top's own cells and every engine copy
 SLVT_LIMIT_PCT := 25
 
@@ -112,3 +129,9 @@ check-halo:
 	DB=$(abspath $(CHECK_TOP_DB)) HALO_UM=$(SENSOR_HALO_UM) $(PNR) scripts/sensor_halo.tcl > $$log 2>&1 || status=1; \
 	grep -E '^(sensor_halo:|  )' $$log || { tail -20 $$log; status=1; }; \
 	$(call check_verdict,$@,$$status)
+
+# registers behind a clock gate, by module, in the routed netlists
+report-gating:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/gating_coverage.py $(CHECK_ENGINE_NETLIST) --level engine | tee $(CHECKS_DIR)/gating.txt
+	@python3 scripts/gating_coverage.py $(CHECK_TOP_NETLIST) --level tmu | tee -a $(CHECKS_DIR)/gating.txt

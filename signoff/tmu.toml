@@ -166,6 +166,14 @@ patch = "tests/faults/front_valid_reset.patch"
 command = "make check-xprop"
 says = "xprop: hdr_ready is x at"
 
+# The enable of the clock gate in front of a core register left open, so that its latch stays unknown
+[[fault]]
+name = "open_gate_enable"
+build = "python3 tests/faults/open_gate_enable.py build/tmu/layout/final.v"
+command = "make check-xprop-gates"
+says = "xprop: apb_pslverr is x at"
+needs = ["build/tmu/layout/final.v", "build/engine/layout/final.v"]
+
 # A port of the routed top moved to the opposite edge
 [[fault]]
 name = "top_port_off_edge"
