@@ -283,3 +283,63 @@ that the run did not record.
      - 0
      - 5,906.5 um2
      - 64.0%
+   * - *Engine slack and VSS drop with spare cells and decap*, decap only, no spares
+     - engine
+     - GDS
+     - +90.1 ps (sign-off)
+     - 0
+     - +12.5 ps (sign-off)
+     - 0
+     - 0
+     - —
+     - —
+   * - *Engine slack and VSS drop with spare cells and decap*, spares only, no decap
+     - engine
+     - GDS
+     - +51.9 ps (sign-off)
+     - 0
+     - +13.1 ps (sign-off)
+     - 0
+     - 0
+     - —
+     - —
+   * - *Engine slack and VSS drop with spare cells and decap*, clusters at 0.3 and 0.7 of the column
+     - engine
+     - GDS
+     - +57.8 ps (sign-off)
+     - 0
+     - +12.7 ps (sign-off)
+     - 0
+     - 0
+     - —
+     - —
+   * - *Engine slack and VSS drop with spare cells and decap*, clusters at 0.4 and 0.6 of the column
+     - engine
+     - global route, stopped
+     - —
+     - —
+     - —
+     - 1
+     - —
+     - —
+     - —
+   * - *Engine slack and VSS drop with spare cells and decap*, setup margin 40 ps
+     - engine
+     - GDS
+     - +77.1 ps (sign-off)
+     - 0
+     - +13.1 ps (sign-off)
+     - 0
+     - 0
+     - —
+     - —
+   * - *Engine slack and VSS drop with spare cells and decap*, M5 straps at offset 2.7 um
+     - engine
+     - GDS
+     - +51.6 ps (sign-off)
+     - 0
+     - +12.2 ps (sign-off)
+     - 0
+     - 0
+     - —
+     - —
