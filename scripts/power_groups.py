@@ -12,7 +12,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from layout_db import PORT_BUFFERS, REPAIR_BUFFERS, fail, name_class
 
-FLOP = re.compile(r"^(SDF|DFF|DHL|DLL|ICG)")
+FLOP = re.compile(r"^(SDF|DFF|DHL|DLL)")
+GATE = re.compile(r"^ICG")
 MACRO = re.compile(r"^(fakeram|tmu_engine|pvt_sensor)")
 
 # register groups by instance name, first match wins
@@ -63,6 +64,8 @@ for level in args.level or ["engine", "tmu"]:
                 group, kind = f"macros: {cell}", "macro"
             elif label == "clock tree":
                 group, kind = "clock tree", "clock"
+            elif GATE.match(cell):
+                group, kind = "clock gates", "clock"
             elif FLOP.match(cell):
                 register = next(g for p, g in REGISTER_GROUPS[level] if re.search(p, name))
                 group, kind = f"registers: {register}", "sequential"
