@@ -4,33 +4,33 @@ engine,bench_head_hit_cycles,10
 engine,bench_long_walk_entries_per_kcycle,1619
 engine,bench_requests_per_kcycle,631
 engine,bench_single_bin_requests_per_kcycle,100
-engine,cell_area_um2,3387.94
+engine,cell_area_um2,3058.55
 engine,core_area_um2,16665.5
 engine,die_area_um2,16665.5
 engine,excepted_endpoints,0
 engine,exceptions,2
-engine,hold_slack_ns,0.013108
+engine,hold_slack_ns,0.008975
 engine,period_ns,1.06667
-engine,power_mw,28.6835
-engine,setup_slack_ns,0.051867
-engine,synth_cells,20726
-engine,timed_endpoints,17068
-engine,wire_length_um,220256
+engine,power_mw,25.3937
+engine,setup_slack_ns,0.082128
+engine,synth_cells,17269
+engine,timed_endpoints,18002
+engine,wire_length_um,219294
 tmu,bench_entry_step_cycles,3
 tmu,bench_head_hit_cycles,10
 tmu,bench_long_walk_entries_per_kcycle,1619
 tmu,bench_requests_per_kcycle,631
 tmu,bench_single_bin_requests_per_kcycle,100
-tmu,cell_area_um2,5906.55
+tmu,cell_area_um2,5617.66
 tmu,core_area_um2,124821
 tmu,die_area_um2,124821
 tmu,excepted_endpoints,320
 tmu,exceptions,16
-tmu,hold_slack_ns,0.013148
+tmu,hold_slack_ns,0.008316
 tmu,max_delays_ns,1.06667
 tmu,period_ns,1.06667
-tmu,power_mw,144.536
-tmu,setup_slack_ns,0.080048
-tmu,synth_cells,29221
-tmu,timed_endpoints,33202
-tmu,wire_length_um,443852
+tmu,power_mw,24.4089
+tmu,setup_slack_ns,0.076715
+tmu,synth_cells,20304
+tmu,timed_endpoints,35070
+tmu,wire_length_um,435260
