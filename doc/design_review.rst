@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work, against the requirements alone, by
 working concrete cases through it. A second reading of the plan added rows 16
 to 18, and a reading of the routed design, its documents and run records
-added rows 19 to 24. Each row gives the failing case, its severity, the change
+added rows 19 to 24. A reading of release 1.0 for power and area, and of its
+release documents, added rows 25 to 36. Each row gives the failing case, its severity, the change
 made, and the bench run or flow run that covers it. Bench runs are named by
 their ``+test=`` argument.
 
@@ -197,4 +198,111 @@ their ``+test=`` argument.
      - Each own check has a planted fault in the sign-off configuration of
        its level.
      - The sign-off's ``faults`` check
+   * - 25
+     - No register has a clock gate. All 23,442 flops of the unit are clocked
+       in every cycle and hold their value through a feedback multiplexer,
+       so registers and clock tree draw 6.99 of the engine's 8.05 mW of
+       cell power, though the result queues, order windows, write-back
+       words and the free map hold their value in over 98% of cycles.
+     - Medium
+     - Synthesis puts an ICGx1 gate on every group of 8 or more bits with
+       one enable. The free map loads a group of 32 entries only when the
+       candidate or a released entry lies in it, and a bank's capture
+       register loads only after a read.
+     - Sign-off power of both levels, ``make report-gating``, run record
+       *Power and repair of release 1.0*
+   * - 26
+     - A clock gate that stays closed in scan shift stops its flops, and
+       the chain breaks there.
+     - High
+     - The test enable of every gate is driven by ``scan_en``, joined when
+       the scan flops are swapped in.
+     - ``make check-scan-flush`` (every chain of the routed unit), sign-off
+       structure
+   * - 27
+     - A gate on a synchronizer, a reset synchronizer, an APB-domain
+       register or a register whose enable comes from the other clock
+       domain can glitch or sample the enable across the domains.
+     - Medium
+     - Synchronizers have no enable and get no gate. The APB-domain
+       registers, and the core registers whose enable reads the held APB
+       access (``pause``, ``inject_mask``), keep their multiplexers by a
+       list in ``designs/``.
+     - ``make report-gating`` (no gate in the reset synchronizers and the
+       sensor interface), sign-off crossings
+   * - 28
+     - A gate's clock arrives ahead of its flops' clocks, so its enable has
+       less time than the same logic into a flop had.
+     - Medium
+     - The gate's setup and hold come from its Liberty view and are timed
+       in both modes at every corner. The gates stay on LVT.
+     - Sign-off slack of both levels (func and shift at SS, TT and FF),
+       flat timing
+   * - 29
+     - With the top's tree built on named nets, each gated net got a tree
+       of its own that was not balanced with the rest: 161 ps of skew and
+       6,251 hold cells.
+     - High
+     - The gates stay sinks of the top's tree. Each drives at most eight
+       flops, and the tree builder counts the time behind a gate.
+     - ``make layout-clocks`` (insertion and skew to every flop and SRAM),
+       sign-off clocks
+   * - 30
+     - Chains stitched by place alone join flops behind different gates in
+       most links, and their skew made 5,167 scan inputs need hold delay at
+       the top.
+     - Medium
+     - A chain takes the flops behind one gate in a row.
+     - Hold cell count of the top, ``make check-scan-flush``
+   * - 31
+     - A gate latch that starts unknown can hold its flops unknown past
+       reset.
+     - Medium
+     - Reset joins every gate's enable, since each reset is synchronous,
+       so the latch opens in the first cycle of reset.
+     - ``make check-xprop-gates`` (four-state run of the routed netlists
+       with the gate latches unknown at start), sign-off gatesim
+   * - 32
+     - Hold repair aims 15 ps past the 8 ps uncertainty and setup repair
+       10 ps past the clock, and no record says why. Of the 9,098 hold cells
+       of 1.0 most buy only the last 5 ps of that margin.
+     - Medium
+     - A hold margin of 8 ps, from the slack that routing and extraction
+       took from hold-repaired paths in 1.0 (7.8 ps at the top), and no
+       setup margin.
+     - Run record *Power and repair of release 1.0*, sign-off slack
+   * - 33
+     - The engine's setup slack fell from +90.1 ps to +51.9 ps when the spare
+       cells and decap went in, and no run compared the paths.
+     - Low
+     - The spares, not the decap, moved it. Legalizing the clusters shifted
+       most cells slightly, and setup repair with its 10 ps margin then sized
+       the walker input paths to RVT. No path runs through a cluster, so the
+       spares stay where they are, and the repair keeps no margin.
+     - Run record *Engine slack and VSS drop with spare cells and decap*,
+       engine sign-off slack
+   * - 34
+     - The engine's VSS drop rose from 0.36% to 0.48% of its 0.5% share, and
+       the spares and the decap were not measured apart.
+     - Low
+     - The spares' flops regrouped the tree, which put a leaf buffer on the
+       east edge past the last M5 strap. With the clock gates the drop is
+       0.21%, so the grid stays as it is. M5 straps at an offset of 2.7 um
+       gave 0.26% on the layout of 1.0.
+     - Run record *Engine slack and VSS drop with spare cells and decap*,
+       engine sign-off IR
+   * - 35
+     - A clone of the repository holds no tag, yet the README and the
+       release notes told the user to clone at ``v1.0``.
+     - Low
+     - Each release is named by its commit wherever a build is described,
+       and the release notes list the releases with their commits.
+     - *Release notes*, table of releases
+   * - 36
+     - The release run took 102 minutes here and 248 minutes on a slower
+       machine, and no document said what a machine needs.
+     - Low
+     - The README says that the time depends on the machine and gives the
+       peak memory and the thread count of the release run.
+     - Release run of 1.1, README
 

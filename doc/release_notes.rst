@@ -1,16 +1,37 @@
 Release notes
 #############
 
+Each release is built from its own commit. A clone carries no tags, so build
+a release by its commit, as the table gives it, with ``git checkout`` in a
+clone of the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit to build
+     - Release sign-off
+     - Contents
+   * - 1.0
+     - ``611774c``
+     - ``dc06c4e``, from a fresh clone
+     - The unit signed off at both levels
+   * - 1.1
+     - see *Release 1.1*
+     - see *Release 1.1*
+     - Clock gating and repair recovery, for power and area
+
 Release 1.0
 ===========
 
 Release 1.0 is the Clearwater-TMU signed off at both levels: the top level
 ``tmu`` with four copies of the hardened partition ``engine``, the two
 head-table SRAMs and the ``pvt_sensor`` black box, at 937.5 MHz in ASAP7. The
-release is the tag ``v1.0``. Its design, testbench, constraints, flow and
+release is commit ``611774c`` (tagged ``v1.0`` in the repository where it was
+made). Its design, testbench, constraints, flow and
 sign-off configuration are those of commit ``dc06c4e``, which the release
-sign-off built from a fresh clone. The commits after ``dc06c4e`` up to the
-tag add only the integration notes, these notes, the pin-map script that
+sign-off built from a fresh clone. The commits after ``dc06c4e`` up to
+``611774c`` add only the integration notes, these notes, the pin-map script that
 prints the integration notes' table, the run record, the README and a
 cut-down of the protocol models' runs, none of which changes the design,
 the testbench, the flow or the sign-off configuration.
@@ -24,12 +45,12 @@ the testbench, the flow or the sign-off configuration.
      - RTL freeze, with the top level complete. Each later RTL change
        comes from a design review row or a failing test.
    * - ``0017f89``
-     - Last RTL change (the APB bridge clears ``PRDATA`` with ``PSLVERR``).
-       The layout that ``make layout`` builds from here on is the released
-       layout.
+     - Last RTL change of 1.0 (the APB bridge clears ``PRDATA`` with
+       ``PSLVERR``). The layout that ``make layout`` builds from here up to
+       release 1.0 is the released layout.
    * - ``dc06c4e``
      - The release sign-off's commit
-   * - ``v1.0`` (``611774c``)
+   * - ``611774c``
      - The release, with these notes
 
 What the release holds
@@ -55,7 +76,8 @@ and ``make handoff`` build them from the committed files.
 Rebuilding the release
 ======================
 
-From a clone at ``v1.0`` with an empty ``build/`` folder, run::
+In a clone checked out at commit ``611774c``, with an empty ``build/``
+folder, run::
 
    make signoff SIGNOFF_FLAGS=--release
    make handoff

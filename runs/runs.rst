@@ -343,3 +343,63 @@ that the run did not record.
      - 0
      - —
      - —
+   * - *Clock gating and repair recovery in the layout*, top, gated nets named in the tree
+     - tmu
+     - GDS
+     - +71.3 ps
+     - 0
+     - +11.4 ps
+     - 0
+     - 0
+     - —
+     - —
+   * - *Clock gating and repair recovery in the layout*, top, gates as sinks of the tree
+     - tmu
+     - GDS
+     - +48.5 ps
+     - 0
+     - +13.6 ps
+     - 0
+     - 0
+     - —
+     - —
+   * - *Clock gating and repair recovery in the layout*, top, chains by clock gate
+     - tmu
+     - GDS
+     - +53.2 ps
+     - 0
+     - +4.6 ps
+     - 0
+     - 0
+     - —
+     - —
+   * - *Clock gating and repair recovery in the layout*, top, nets of 100 um on M6 and M7
+     - tmu
+     - global route, stopped
+     - —
+     - —
+     - —
+     - over capacity
+     - —
+     - —
+     - —
+   * - *Clock gating and repair recovery in the layout*, engine, density 0.55
+     - engine
+     - global route, stopped
+     - —
+     - —
+     - —
+     - 2
+     - —
+     - —
+     - —
+   * - *Clock gating and repair recovery in the layout*, engine, commit ``06bcce7``
+     - engine
+     - GDS
+     - +82.1 ps (sign-off)
+     - 0
+     - +9.0 ps (sign-off)
+     - 0
+     - 0
+     - 3,058.5 um2
+     - 52.1%
