@@ -1,7 +1,9 @@
 # Top settings from the clock tree on
 
 # clock tree on LVT from a root just west of the sensor halo, at the mouth of the west channel (um)
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# The tree's buffers stop at BUFx12: with the gates as its sinks, BUFx16f
+# leaves added 60 um2 of cells and no slack that the tree needed.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_root {clk 128.0 216.3}
 set clock_other_ports {apb_pclk}
