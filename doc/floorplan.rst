@@ -146,10 +146,14 @@ the outline as follows:
      - 47.78 um
 
 Utilization is the area of the standard cells, taps included, and the banks
-over the core area after global placement. The placed engine reaches 53.7%
-(3,332.1 um2 of cells and 5,617.9 um2 of banks in 16,665.5 um2), against the
-target of 54% within two points that the check allows. The routed engine,
-with its clock tree and repairs, holds 3,423.3 um2 of cells (54.3%).
+over the core area after global placement. The table gives the derivation at
+RTL freeze, which fixed the outline. The engine keeps that outline, so that a
+later netlist drops into the top's place, and the derivation is only
+reported. With the clock gates of release 1.1 the synthesized cells take
+2,662.7 um2, and 54% would give a width of 79.056 um (16,222 um2). The placed
+engine fills 52.1% of the fixed outline (3,071.4 um2 of cells and 5,617.9 um2
+of banks in 16,665.5 um2), against the derivation's own estimate of 52.5%
+within the two points that the floorplan check allows.
 
 .. list-table::
    :header-rows: 1
@@ -430,10 +434,19 @@ insertion delay inside the engines. You hold the trees to this budget:
      - 100 ps
 
 The tree builder is bounded to 25 ps of skew at both levels, because it
-otherwise spends skew on timing. Every register is moved to its LVT cell
-ahead of the tree, and the later repairs are barred from the other flavours of
-the registers. The trees use LVT buffers from ``BUFx4`` to ``BUFx16f``, and
-their wires are estimated on M5.
+otherwise spends skew on timing. Every register and clock gate is moved to
+its LVT cell ahead of the tree, and the later repairs are barred from the
+other flavours of these cells.
+
+Synthesis puts a clock gate (``ICGx1``) in front of every group of 8 or more
+register bits that share an enable, at most eight flops a gate. The gates are
+sinks of the tree at both levels. The tree builder counts the gate's delay
+and the short net behind it when it balances the tree, so a gated flop and an
+ungated one see the clock at the same time. Naming the gated nets as trees of
+their own is avoided, because the builder then leaves them unbalanced
+(161 ps of skew at the top in the first gated layout). The trees use LVT buffers from ``BUFx4`` to ``BUFx12``, with
+a ``BUFx12`` root in the engine and a ``BUFx16f`` root at the top, and their
+wires are estimated on M5.
 
 Engine tree
 -----------
@@ -600,9 +613,13 @@ After the floorplan every plain flop (``DFFHQN``) is swapped for the scan flop
 of the same drive (``SDFH``), with its scan enable on ``scan_en``. No ASAP7
 scan flop has an asynchronous clear, so the two clear flops of each reset
 synchronizer keep their cells and stay out of the chains. The scan flops have
-only an inverted output, so every chain inverts at each stage. After global
-placement the flops of each clock are ordered in a serpentine over bands of
-5 um and cut into chains of even length. A chain never ends on the first
+only an inverted output, so every chain inverts at each stage. The test
+enable of every clock gate is joined to ``scan_en`` at the same step, so that
+shift clocks every flop. After global placement the flops of each clock are
+ordered in a serpentine over bands of 5 um and cut into chains of even
+length. The flops behind one clock gate follow each other at the gate's
+place, so that most links join two flops of one clock leaf and need no hold
+delay. A chain never ends on the first
 stage of a synchronizer. Hold and setup repair later put buffers, delay cells
 and inverter pairs into some links, which leave the chains whole.
 
@@ -640,8 +657,12 @@ Results
 Timing is taken at SS, TT and FF with 5% on-chip variation, the SRAM views
 derated by a further 10% and the specified uncertainty (32 ps of setup on
 ``clk``, 150 ps on ``apb_pclk``, 8 ps of hold). After the tree the flow
-repairs setup with a margin of 10 ps and hold with a margin of 15 ps, at the
-slow and fast corners together. The top reads the engines through their
+repairs setup with no margin and hold with a margin of 8 ps, at the slow and
+fast corners together. The hold margin covers the slack that detailed routing
+and extraction took from hold-repaired paths in release 1.0, up to 7.8 ps at
+the top (*Power and repair of release 1.0* in ``runs/``). The top's placement
+inserts no buffers, and the repair after placement buffers each long net
+once, where it lies. The top reads the engines through their
 routed timing views, so paths inside the engines are not part of its figures.
 
 .. list-table::
@@ -655,38 +676,38 @@ routed timing views, so paths inside the engines are not part of its figures.
      - Utilization
    * - Engine
      - Detailed placement, ideal clocks
-     - +105.8 ps
+     - +68.6 ps
      -
-     - 3,377 um2
-     - 53.7%
+     - 3,116 um2
+     - 52.4%
    * - Engine
      - Final, extracted
-     - +47.6 ps
-     - +12.5 ps
-     - 3,458 um2
-     - 54.2%
+     - +73.5 ps
+     - +9.1 ps
+     - 3,129 um2
+     - 52.5%
    * - Top
      - Detailed placement, ideal clocks
-     - -15.1 ps
+     - -220.3 ps
      -
-     - 6,281 um2
-     - 63.9%
+     - 5,188 um2
+     - 63.1%
    * - Top
      - Final, extracted
-     - +52.3 ps
-     - +13.5 ps
-     - 6,363 um2
-     - 64.0%
+     - +52.8 ps
+     - +8.4 ps
+     - 6,074 um2
+     - 63.8%
 
 Cell area counts the standard cells, taps and spare cells, not the decap and
 filler cells, and the figures are the flow's own reports of the layout built
-at the commit that cleared ``PRDATA`` with ``PSLVERR``. Hold repair inserts 1,434 delay
-cells and buffers into the engine and 2,007 into the top. Most of them lie on
-the scan links, where a flop's output reaches the next flop's scan input
-through a short wire, and some on the bank inputs. The top's setup slack at
-detailed placement is taken with ideal clocks and a placement estimate, and
-the repair after the tree recovers it. The sign-off timing of the routed
-levels is given in the README with its run.
+at commit ``06bcce7`` (release 1.1). Hold repair inserts 304 delay cells into
+the engine and 359 into the top, and the repair on the global-route wires
+375 and 440 more. Most of them lie on the scan links that join flops of two
+clock leaves, and some on the bank inputs. The top's setup slack at detailed
+placement is taken with ideal clocks, a placement estimate and no timing
+repair, and the repair after the tree recovers it. The sign-off timing of the
+routed levels is given in the README with its run.
 
 The global route of the engine uses 24% of the tracks of M2 to M5 and that of
 the top 7% of M2 to M7, both with 10% of each layer held back for the detailed
