@@ -21,16 +21,16 @@ tmu,bench_head_hit_cycles,10
 tmu,bench_long_walk_entries_per_kcycle,1619
 tmu,bench_requests_per_kcycle,631
 tmu,bench_single_bin_requests_per_kcycle,100
-tmu,cell_area_um2,5617.66
+tmu,cell_area_um2,5557.66
 tmu,core_area_um2,124821
 tmu,die_area_um2,124821
 tmu,excepted_endpoints,320
 tmu,exceptions,16
-tmu,hold_slack_ns,0.008316
+tmu,hold_slack_ns,0.006558
 tmu,max_delays_ns,1.06667
 tmu,period_ns,1.06667
-tmu,power_mw,24.4089
-tmu,setup_slack_ns,0.076715
+tmu,power_mw,125.301
+tmu,setup_slack_ns,0.044423
 tmu,synth_cells,20304
 tmu,timed_endpoints,35070
-tmu,wire_length_um,435260
+tmu,wire_length_um,434922
