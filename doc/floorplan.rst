@@ -694,14 +694,14 @@ routed timing views, so paths inside the engines are not part of its figures.
      - 63.1%
    * - Top
      - Final, extracted
-     - +52.8 ps
-     - +8.4 ps
-     - 6,074 um2
+     - +39.1 ps
+     - +7.7 ps
+     - 6,014 um2
      - 63.8%
 
 Cell area counts the standard cells, taps and spare cells, not the decap and
 filler cells, and the figures are the flow's own reports of the layout built
-at commit ``06bcce7`` (release 1.1). Hold repair inserts 304 delay cells into
+at commit ``17cad19`` (release 1.1). Hold repair inserts 304 delay cells into
 the engine and 359 into the top, and the repair on the global-route wires
 375 and 440 more. Most of them lie on the scan links that join flops of two
 clock leaves, and some on the bank inputs. The top's setup slack at detailed
