@@ -81,6 +81,13 @@ foreach file $::env(MODE_SDC) {
 }
 set_propagated_clock [all_clocks]
 
+# in shift, the clock gates' test enables held at 0, so that the gated flops are timed
+if {$mode eq "shift"} {
+  source [file join [file dirname [info script]] gate_timing.tcl]
+  set gates [open_clock_gates_in_shift]
+  puts "flat_timing: test enable held at 0 on $gates clock gates"
+}
+
 # worst setup and hold ends over every path group
 set figures {}
 foreach delay {max min} {

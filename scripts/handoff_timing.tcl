@@ -95,6 +95,13 @@ foreach line [split $messages "\n"] {
   }
 }
 
+# in shift, the clock gates' test enables held at 0, so that the gated flops are timed
+if {$mode eq "shift"} {
+  source [file join [file dirname [info script]] gate_timing.tcl]
+  set gates [open_clock_gates_in_shift]
+  puts "handoff-check: $label, test enable held at 0 on $gates clock gates"
+}
+
 # worst setup and hold against the sign-off
 foreach {delay check} {max setup min hold} {
   set key ${check}_slack_${mode}_${corner}_ns
