@@ -403,3 +403,33 @@ that the run did not record.
      - 0
      - 3,058.5 um2
      - 52.1%
+   * - *Clock gating and repair recovery in the layout*, top, commit ``17cad19``
+     - tmu
+     - GDS
+     - +39.1 ps
+     - 0
+     - +7.7 ps
+     - 0
+     - 0
+     - 6,014 um2
+     - 63.8%
+   * - *Sign-off of release 1.1*, fresh clone of ``d8bd9e6``
+     - engine
+     - GDS
+     - +82.1 ps (sign-off)
+     - 0
+     - +9.0 ps (sign-off)
+     - 0
+     - 0
+     - 3,058.5 um2
+     - 52.5%
+   * - *Sign-off of release 1.1*, fresh clone of ``d8bd9e6``
+     - tmu
+     - GDS
+     - +44.4 ps (sign-off)
+     - 0
+     - +6.6 ps (sign-off)
+     - 0
+     - 0
+     - 5,557.7 um2
+     - 63.8%
