@@ -9,10 +9,11 @@ block's supply pins are its M9 straps. You place it in R0, because its ports
 are assigned to fixed edges for the receive pipeline, the host command
 queue, the DMA engine and the APB fabric.
 
-Unless a figure names another run, it comes from the release sign-off of
-1.0 and from ``make handoff`` on its build (*Release sign-off* in ``runs/``).
-Its layout is the one that ``make layout`` builds from commit ``0017f89``
-on. ``make handoff`` collects the views under ``build/handoff/`` and ``make
+Unless a figure names another run, it comes from the whole sign-off of
+release 1.1 from a fresh clone of commit ``d8bd9e6`` and from ``make handoff``
+on its build (*Sign-off of release 1.1* in ``runs/``). Its layout is the one
+that ``make layout`` builds from commit ``17cad19`` on. Release 1.1 keeps the
+outline, the pin map, the engine's pins and the port budgets of 1.0. ``make handoff`` collects the views under ``build/handoff/`` and ``make
 handoff-check`` reads them back.
 
 Outline and layers
@@ -271,13 +272,13 @@ on ``VDDS`` alone, and ``make handoff-check`` confirms that ``VDDS`` feeds
 nothing else. ``VSS`` is
 shared by the sensor and the core.
 
-The static drop inside the block, with the bumps as ideal sources, was 0.81%
-on ``VDD``, 0.99% on ``VSS`` and 0.29% on ``VDDS`` at the top, and 0.39% and
-0.48% inside an engine (release sign-off of each level). The drops of the
-two levels add, so the unit drops at most 1.20% on ``VDD`` and 1.47% on
-``VSS``. Against the specification's 2.5% on ``VDD`` and ``VSS`` and 2.0% on
-``VDDS``, this leaves 1.30%, 1.03% and 1.71% for the bumps, the package and
-your supply network. These figures rest on estimated
+The static drop inside the block, with the bumps as ideal sources, was 1.04%
+on ``VDD``, 0.94% on ``VSS`` and 0.29% on ``VDDS`` at the top, and 0.21% and
+0.20% inside an engine (sign-off of each level). The drops of the two levels
+add, so the unit drops at most 1.25% on ``VDD`` and 1.14% on ``VSS``. Against
+the specification's 2.5% on ``VDD`` and ``VSS`` and 2.0% on ``VDDS``, this
+leaves 1.25%, 1.36% and 1.71% for the bumps, the package and your supply
+network. These figures rest on estimated
 macro powers (2.5 mW a bank, 3.0 mW a head table, 0.8 mW for the sensor) and
 are estimates.
 
@@ -315,17 +316,17 @@ names the register that is taken as ``-reference_pin``:
      - ``apb_pclk``, mean arrival
      - ``clk``, latest insertion and skew over both levels
    * - SS
-     - 341.9 ps
-     - 178.7 ps
-     - 392.4 ps, 35.5 ps
+     - 370.0 ps
+     - 148.3 ps
+     - 432.0 ps, 51.4 ps
    * - TT
-     - 253.5 ps
-     - 131.6 ps
-     - 287.7 ps, 26.0 ps
+     - 271.2 ps
+     - 108.4 ps
+     - 313.9 ps, 34.8 ps
    * - FF
-     - 205.1 ps
-     - 105.0 ps
-     - 231.4 ps, 22.2 ps
+     - 216.4 ps
+     - 86.1 ps
+     - 249.0 ps, 28.3 ps
 
 The arrivals are those of ``make handoff``, and the insertion and skew those
 of ``make layout-clocks``, both on extracted wires. The specification allows
@@ -334,7 +335,7 @@ of ``make layout-clocks``, both on extracted wires. The specification allows
 The budgets assume that the receive pipeline, the host command queue and the
 DMA engine clock their registers at the ports with the same insertion delay
 as this block's mean arrival, so build their trees to the same arrival at
-each corner (341.9 ps at SS). A difference moves the budget. For an input,
+each corner (370.0 ps at SS, 28.1 ps later than in release 1.0). A difference moves the budget. For an input,
 each picosecond by which your launching register is early is setup margin
 gained and hold margin lost at the block, and for an output it is the
 reverse. The block has no clock output and no generated clock.
@@ -433,22 +434,23 @@ inverted output, so a bit that passes N flops is inverted N times.
      - Ports
    * - 0
      - ``clk``
-     - 7,785, with the chains of ``u_engine0`` and chain 0 of ``u_engine2``
+     - 7,790, with the chains of ``u_engine0`` and chain 0 of ``u_engine2``
      - ``scan_in[0]`` to ``scan_out[0]``
    * - 1
      - ``clk``
-     - 7,785, with the chains of ``u_engine1`` and chain 1 of ``u_engine2``
+     - 7,790, with the chains of ``u_engine1`` and chain 1 of ``u_engine2``
      - ``scan_in[1]`` to ``scan_out[1]``
    * - 2
      - ``clk``
-     - 7,784, with the chains of ``u_engine3``
+     - 7,790, with the chains of ``u_engine3``
      - ``scan_in[2]`` to ``scan_out[2]``
    * - 3
      - ``apb_pclk``
      - 82, the APB-domain flops
      - ``scan_in[3]`` to ``scan_out[3]``
 
-A load takes 7,785 shift cycles. In shift mode the tester's share of the
+A load takes 7,790 shift cycles. Every clock gate has its test enable on
+``scan_en``, so shift clocks every flop. In shift mode the tester's share of the
 10 ns cycle is 3.0 ns at every scan port, ``scan_en`` included, counted from
 the mean arrival of the chain's clock. In functional mode ``scan_en`` must be
 held at 0. The scan ports then keep 30% of their clock's period outside the

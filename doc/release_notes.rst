@@ -21,6 +21,224 @@ clone of the repository.
      - see *Release 1.1*
      - Clock gating and repair recovery, for power and area
 
+Release 1.1
+===========
+
+Release 1.1 gates the clocks of both levels and takes out repair cells that
+release 1.0 did not need, for power and area. The outlines, the top's pin
+map, the engine's pins and the port budgets are those of 1.0, so the unit
+drops into the place of 1.0. The testbench is that of 1.0, unchanged.
+
+What changed
+------------
+
+* Synthesis puts an ``ICGx1`` clock gate on every group of 8 or more
+  register bits that share an enable, and drops their feedback
+  multiplexers. The top's APB-domain registers and the two core registers
+  whose enable reads the held APB access keep their multiplexers. The test
+  enable of every gate is driven by ``scan_en``.
+* Two RTL changes give the engine's largest ungated groups an enable: the
+  free map loads a group of 32 entries only when the candidate or a
+  released entry lies in it, and each bank's capture register loads only in
+  the cycle after a read (design review row 25).
+* The gates are sinks of the clock trees, and the scan chains take the flops
+  behind one gate in a row (rows 29 and 30).
+* Hold repair aims 8 ps past the uncertainty, not 15 ps, and setup repair
+  keeps no margin (row 32, *Power and repair of release 1.0*). The top's
+  placement inserts no buffers, the engine places at a density of 0.50, and
+  the top's clock tree uses buffers up to ``BUFx12``.
+* The engine keeps its outline of 1.0, and the floorplan check compares its
+  utilization with the derivation's estimate.
+* New own check: ``make check-xprop-gates``, the four-state run on the
+  routed netlists with the gate latches unknown at start, with a planted
+  fault. ``make report-gating`` reports the registers behind a gate.
+
+Figures against 1.0
+-------------------
+
+The 1.0 figures come from its release sign-off (*Release sign-off* in
+``runs/``). The 1.1 figures come from the whole sign-off of 1.1 from a fresh
+clone of commit ``d8bd9e6`` (*Sign-off of release 1.1* in ``runs/``), with
+``make report-gating``, ``make layout-clocks`` and
+``scripts/repair_cells.py`` on the same build. Power is at the sign-off's
+workload at TT, and every power and IR figure rests on the estimated SRAM and
+sensor powers.
+
+.. list-table:: Engine
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1
+     - Target of 1.1
+   * - Cell power (``power_mw`` less ``macro_power_mw``)
+     - 8.05 mW
+     - 4.76 mW
+     - 6.04 mW at most
+   * - Clock tree, clock gates included
+     - 1.96 mW
+     - 1.95 mW (gates 0.72 mW)
+     -
+   * - Registers
+     - 5.03 mW
+     - 2.12 mW
+     -
+   * - Combinational cells, repair and port buffers included
+     - 1.06 mW
+     - 0.69 mW
+     -
+   * - Registers behind a clock gate
+     - 0 of 3,914
+     - 3,547 of 3,918 (90.5%)
+     -
+   * - Hold cells
+     - 1,616
+     - 682
+     - 2,520 at most, with the other repair cells
+   * - Other repair cells (setup, slew, wire length)
+     - 1,747
+     - 1,533
+     -
+   * - Synthesized cells
+     - 20,726
+     - 17,269
+     -
+   * - Cell area (``cell_area_um2``)
+     - 3,387.9 um2
+     - 3,058.5 um2
+     - 3,218 um2 at most
+   * - Utilization of the routed engine
+     - 54.5%
+     - 52.5%
+     - reported
+   * - Wire length
+     - 220,256 um
+     - 219,294 um
+     -
+   * - Setup slack, SS
+     - +51.9 ps
+     - +82.1 ps
+     - 0 or more
+   * - Hold slack, FF
+     - +13.1 ps
+     - +9.0 ps
+     - 0 or more
+   * - Clock arrival and skew at the engine's registers, SS
+     - 173.9 ps, 10.7 ps
+     - 188.1 ps, 14.2 ps
+     -
+   * - Static IR drop, VDD and VSS
+     - 0.39%, 0.48%
+     - 0.21%, 0.20%
+     - 0.5% each
+
+.. list-table:: Top
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1
+     - Target of 1.1
+   * - Cell power of the top's own cells
+     - 16.87 mW
+     - 10.79 mW
+     - 12.65 mW at most
+   * - Unit power (``power_mw``, engines at their own runs' figures)
+     - 144.54 mW
+     - 125.30 mW
+     - 132.3 mW at most
+   * - Clock tree, clock gates included
+     - 4.56 mW
+     - 5.67 mW (gates 1.24 mW)
+     -
+   * - Registers
+     - 9.00 mW
+     - 2.17 mW
+     -
+   * - Combinational cells, repair and port buffers included
+     - 3.30 mW
+     - 2.95 mW
+     -
+   * - Registers behind a clock gate
+     - 0 of 7,786
+     - 7,128 of 7,786 (91.5%)
+     -
+   * - Hold cells
+     - 2,634
+     - 790
+     - 5,350 at most, with the other repair cells
+   * - Other repair cells (setup, slew, wire length)
+     - 8,081
+     - 6,461
+     -
+   * - Synthesized cells
+     - 29,221
+     - 20,304
+     -
+   * - Cell area (``cell_area_um2``)
+     - 5,906.5 um2
+     - 5,557.7 um2
+     - 5,611 um2 at most
+   * - Utilization of the routed top
+     - 64.0%
+     - 63.8%
+     - reported
+   * - Wire length
+     - 443,852 um
+     - 434,922 um
+     -
+   * - Setup slack, SS
+     - +80.0 ps
+     - +44.4 ps
+     - 0 or more
+   * - Hold slack, FF
+     - +13.1 ps
+     - +6.6 ps
+     - 0 or more
+   * - Insertion and skew over both levels, SS
+     - 392.4 ps, 35.5 ps
+     - 432.0 ps, 51.4 ps
+     - 595 ps, 100 ps
+   * - Static IR drop, VDD, VSS and VDDS
+     - 0.81%, 0.99%, 0.29%
+     - 1.04%, 0.94%, 0.29%
+     - 2.0% each
+
+The unit holds 105,925 cells after routing without taps and fill (135,903 in
+1.0), 4 x 2,215 + 7,251 of them repair cells. The engine outline of 1.0 stays;
+at 54% the floorplan derivation would now give 79.056 x 205.2 um (16,222 um2).
+
+Slack given up
+--------------
+
+* Engine hold, +13.1 to +9.0 ps at FF, on the scan link from
+  ``rsp_descriptor[14]`` to ``rsp_descriptor[15]``, because hold repair now
+  aims 8 ps past the uncertainty, not 15 ps.
+* Top setup, +80.0 to +44.4 ps at SS, on the carry of ``u_regs.overflow_count``
+  (bit 0 to bit 31). The worst setup path of 1.0 was the APB read path, now
+  +73.4 ps. The clock tree with buffers up to ``BUFx12`` took 13.7 ps of
+  the top's setup slack in the layout flow's own timing.
+* Top hold, +13.1 to +6.6 ps at FF, on the header input ``hdr_data[58]`` into
+  ``u_front.hdr_head[58]``, for the same reason as the engine's.
+* Clock slew at the top's registers, 25.2 to 52.1 ps at TT against the limit
+  of 60 ps, at ``u_order.entry_key[508]``: a gate drives its flops without a
+  buffer.
+
+Open in 1.1
+-----------
+
+* The top holds 7,251 repair cells against the target of 5,350. The engine
+  request and response buses (1,674 and 1,757 cells) and the ``scan_en`` tree
+  (620) take most of them. Three attempts missed: placement without early
+  buffering (from 10,715 to 7,320 with the lower hold margin), the long nets
+  on M6 and M7 (global route overflow), and repair without the two smallest
+  buffers (the same count). The outline, the pin map and the engine's pins,
+  which this release keeps, fix the length of these nets. A copy of the
+  dispatch register for each pair of engines was not built.
+* The release sign-off of 1.1 (``--release``) is given under *Release
+  sign-off of 1.1* below, once run.
+* Every open point and known limit of 1.0 stands.
+
 Release 1.0
 ===========
 
@@ -54,7 +272,7 @@ the testbench, the flow or the sign-off configuration.
      - The release, with these notes
 
 What the release holds
-======================
+----------------------
 
 * The RTL of both levels, one module per file, with the SRAMs, clock gates
   and synchronizers behind wrappers, and the sensor's LEF, Liberty at three
@@ -74,7 +292,7 @@ Netlists, GDS, SPEF and the other views are not committed. ``make signoff``
 and ``make handoff`` build them from the committed files.
 
 Rebuilding the release
-======================
+----------------------
 
 In a clone checked out at commit ``611774c``, with an empty ``build/``
 folder, run::
@@ -88,7 +306,7 @@ sign-off of the engine and then of the top, and runs the project's own
 checks. Each sign-off run compares its figures with ``runs/signoff.csv``.
 
 Targets and results
-===================
+-------------------
 
 Every figure comes from the release run (*Release sign-off* in ``runs/``):
 ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit
@@ -205,7 +423,7 @@ on them are estimates.
      - bench check of each level
 
 Closed
-======
+------
 
 * Both levels pass the release sign-off (``SIGNOFF PASS`` with
   ``--release``), with nothing pending, and every own check passes on the
@@ -222,7 +440,7 @@ Closed
   four-request and three-request runs keep (*Protocol models*).
 
 Open
-====
+----
 
 * The locked limits were not compared inside the release run, because the
   fresh clone stood outside the folder that holds them (the ``lock`` check
@@ -239,7 +457,7 @@ Open
   ``-to`` (*Integration notes*, *What the views leave out*).
 
 Known limits
-============
+------------
 
 * Requests to one bin are served in arrival order, so traffic on a single
   context resolves about one request every ten cycles.
