@@ -303,6 +303,6 @@ their ``+test=`` argument.
        machine, and no document said what a machine needs.
      - Low
      - The README says that the time depends on the machine and gives the
-       peak memory and the thread count of the release run.
+       peak memory and the load of the whole sign-off run of 1.1.
      - Release run of 1.1, README
 

@@ -505,7 +505,9 @@ Size
 
 The first estimate was 22,000 cells an engine and 14,000 at the top, about
 102,000 for the unit. The planned size below replaces it with the measured
-netlists. Nothing was added or left out to meet either figure.
+netlists of release 1.1, whose clock gates take the place of the enable
+multiplexers (20,730 and 29,228 cells in release 1.0). Nothing was added or
+left out to meet either figure.
 
 .. list-table::
    :header-rows: 1
@@ -515,12 +517,12 @@ netlists. Nothing was added or left out to meet either figure.
      - Registers
      - Basis
    * - Engine
-     - 20,730
-     - 3,914
-     - Five walkers (23,601 cells with six), the 1,024-bit free map and the
-       bank crossbar
+     - 17,269
+     - 3,918
+     - Five walkers (23,601 cells with six in release 1.0), the 1,024-bit
+       free map and the bank crossbar
    * - Top
-     - 29,228
+     - 20,304
      - 7,786
      - The storage below, which the first estimate left out
 
@@ -558,8 +560,8 @@ The top's registers are mostly storage that the pipeline needs:
      - In-flight bins and credits, dispatch register, write stages, result
        register, APB bridge, counters and synchronizers
 
-After routing, the unit holds 135,903 cells, not counting taps, decap and
-filler, against the first estimate of 102,000:
+After routing, the unit holds 105,447 cells, not counting taps, decap and
+filler, against the first estimate of 102,000 (135,903 in release 1.0):
 
 .. list-table::
    :header-rows: 1
@@ -570,23 +572,23 @@ filler, against the first estimate of 102,000:
      - Other repair cells
      - Total
    * - Engine, each of four
-     - 20,425
-     - 1,616
-     - 1,747
-     - 23,788
+     - 17,077
+     - 682
+     - 1,533
+     - 19,292
    * - Top
-     - 30,036
-     - 2,634
-     - 8,081
-     - 40,751
+     - 21,028
+     - 790
+     - 6,461
+     - 28,279
    * - Unit
-     - 111,736
-     - 9,098
-     - 15,069
-     - 135,903
+     - 89,336
+     - 3,518
+     - 12,593
+     - 105,447
 
-The figures come from the layout built at the commit that cleared
-``PRDATA`` with ``PSLVERR``, counted by instance name in the final netlists. Hold cells are the
+The figures come from the layout of release 1.1 (commit ``17cad19``),
+counted by ``scripts/repair_cells.py`` in the final netlists. Hold cells are the
 delay cells and buffers of hold repair, and other repair cells the buffers
 that setup, slew, load and wire-length repair inserted.
 

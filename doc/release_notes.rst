@@ -204,8 +204,8 @@ sensor powers.
      - 1.04%, 0.94%, 0.29%
      - 2.0% each
 
-The unit holds 105,925 cells after routing without taps and fill (135,903 in
-1.0), 4 x 2,215 + 7,251 of them repair cells. The engine outline of 1.0 stays;
+The unit holds 105,447 cells after routing without taps and fill (135,903 in
+1.0), 16,111 of them repair cells (24,167 in 1.0). The engine outline of 1.0 stays;
 at 54% the floorplan derivation would now give 79.056 x 205.2 um (16,222 um2).
 
 Slack given up
