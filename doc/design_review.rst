@@ -5,7 +5,7 @@ The plan was reviewed before design work, against the requirements alone, by
 working concrete cases through it. A second reading of the plan added rows 16
 to 18, and a reading of the routed design, its documents and run records
 added rows 19 to 24. A reading of release 1.0 for power and area, and of its
-release documents, added rows 25 to 36. Each row gives the failing case, its severity, the change
+release documents, added rows 25 to 38. Each row gives the failing case, its severity, the change
 made, and the bench run or flow run that covers it. Bench runs are named by
 their ``+test=`` argument.
 
@@ -304,5 +304,21 @@ their ``+test=`` argument.
      - Low
      - The README says that the time depends on the machine and gives the
        peak memory and the load of the whole sign-off run of 1.1.
-     - Release run of 1.1, README
+     - Run record *Sign-off of release 1.1*, README
+   * - 37
+     - A clock gate in the netlist stands for an enable of the RTL, so an
+       equivalence proof that takes gates as plain cells, or a gate that the
+       layout copies, can leave a netlist unproved against its RTL.
+     - Medium
+     - The equivalence job reads the hints of synthesis and takes each gate
+       for the enable of its flops, and the layout copies no gate.
+     - ``make equiv-engine``, sign-off rtl and equiv of both levels
+   * - 38
+     - A metal-only ECO on the gated design may meet a spare flop on a gated
+       clock or a change that needs a gate, which the spare clusters lack.
+     - Low
+     - The spare flops hang on ungated leaves. The ECO stage was tried once
+       on a copy of the gated engine, and a register that an ECO adds keeps
+       a feedback multiplexer from spare gates (listed as open).
+     - Run record *Engine ECO trial with clock gates*
 
