@@ -17,8 +17,8 @@ clone of the repository.
      - ``dc06c4e``, from a fresh clone
      - The unit signed off at both levels
    * - 1.1
-     - see *Release 1.1*
-     - see *Release 1.1*
+     - the commit that names it in *Release 1.1*
+     - ``f1af76d``, from a fresh clone
      - Clock gating and repair recovery, for power and area
 
 Release 1.1
@@ -235,9 +235,31 @@ Open in 1.1
   buffers (the same count). The outline, the pin map and the engine's pins,
   which this release keeps, fix the length of these nets. A copy of the
   dispatch register for each pair of engines was not built.
-* The release sign-off of 1.1 (``--release``) is given under *Release
-  sign-off of 1.1* below, once run.
 * Every open point and known limit of 1.0 stands.
+
+Release sign-off of 1.1
+-----------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran in a fresh clone of commit
+``f1af76d`` with an empty build folder, beside the folder of the locked
+limits, and compared every figure with the record of the whole run. The
+engine gave SIGNOFF PASS and the top SIGNOFF PASS, with ``lock`` and
+``record`` PASS at both levels, and every own check passed. The run took
+103 minutes. ``make handoff`` and ``make handoff-check`` on its build, with
+the read-back scripts of commit ``3bedc5d``, passed (*Sign-off of release
+1.1* in ``runs/``). The commits after ``f1af76d`` change the read-back and
+flat-timing scripts and the documents, none of the design, the testbench,
+the flow or the sign-off configuration.
+
+Rebuilding release 1.1
+----------------------
+
+In a clone checked out at the commit of release 1.1, with an empty
+``build/`` folder, run::
+
+   make signoff SIGNOFF_FLAGS=--release
+   make handoff
+   make handoff-check
 
 Release 1.0
 ===========

@@ -140,6 +140,21 @@ Figures
      - 40.8 s
      - 27.4 s
 
+Release sign-off
+================
+
+The release bars then ran from a fresh clone of commit ``f1af76d``, which
+holds the recorded figures, beside the folder of the locked limits, with an
+empty build folder::
+
+   make signoff SIGNOFF_FLAGS=--release
+
+The engine gave SIGNOFF PASS and the top SIGNOFF PASS. ``lock`` and ``record`` passed at
+both levels, so every recorded figure was met within 2% (19 of 19 items at
+the engine), and every own check passed. The run took 103 minutes. ``make
+handoff`` and ``make handoff-check`` on its build, with the scripts of commit
+``3bedc5d``, passed.
+
 Not checked
 ===========
 
