@@ -17,15 +17,15 @@ clone of the repository.
      - ``dc06c4e``, from a fresh clone
      - The unit signed off at both levels
    * - 1.1
-     - the commit that names it in *Release 1.1*
+     - ``4151ea2``
      - ``f1af76d``, from a fresh clone
      - Clock gating and repair recovery, for power and area
 
 Release 1.1
 ===========
 
-Release 1.1 gates the clocks of both levels and takes out repair cells that
-release 1.0 did not need, for power and area. The outlines, the top's pin
+Release 1.1 is commit ``4151ea2``. It gates the clocks of both levels and
+takes out repair cells that release 1.0 did not need, for power and area. The outlines, the top's pin
 map, the engine's pins and the port budgets are those of 1.0, so the unit
 drops into the place of 1.0. The testbench is that of 1.0, unchanged.
 
@@ -254,8 +254,8 @@ the flow or the sign-off configuration.
 Rebuilding release 1.1
 ----------------------
 
-In a clone checked out at the commit of release 1.1, with an empty
-``build/`` folder, run::
+In a clone checked out at commit ``4151ea2``, with an empty ``build/``
+folder, run::
 
    make signoff SIGNOFF_FLAGS=--release
    make handoff

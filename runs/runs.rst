@@ -433,3 +433,23 @@ that the run did not record.
      - 0
      - 5,557.7 um2
      - 63.8%
+   * - *Sign-off of release 1.1*, release run of ``f1af76d``
+     - engine
+     - GDS
+     - +82.1 ps (sign-off)
+     - 0
+     - +9.0 ps (sign-off)
+     - 0
+     - 0
+     - 3,058.5 um2
+     - 52.5%
+   * - *Sign-off of release 1.1*, release run of ``f1af76d``
+     - tmu
+     - GDS
+     - +44.4 ps (sign-off)
+     - 0
+     - +6.6 ps (sign-off)
+     - 0
+     - 0
+     - 5,557.7 um2
+     - 63.8%
