@@ -24,7 +24,7 @@ module tmu_bank_xbar #(
   logic [3:0][WALKERS-1:0] contender;
   logic [3:0][WALKERS-1:0] grant;
 
-  // pick writes first, then the oldest walker
+  // pick writes first, then the walker first in the bank order
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       logic [WALKERS-1:0] reader;

@@ -37,9 +37,12 @@ module tmu_engine #(
   localparam int PAYLOAD_BITS = tmu_pkg::PAYLOAD_BITS;
   localparam int CONTEXT_BITS = tmu_pkg::CONTEXT_BITS;
   localparam int LIST_BITS = tmu_pkg::LIST_BITS;
+  localparam int PAIRS = WALKERS * (WALKERS - 1) / 2;
 
   logic [WALKERS-1:0] load;
   logic [WALKERS-1:0][WALKERS-1:0] older;
+  logic [PAIRS-1:0] ahead;
+  logic [WALKERS-1:0][WALKERS-1:0] bank_older;
 
   logic [WALKERS-1:0][3:0] read_request;
   logic [WALKERS-1:0][3:0] write_request;
@@ -132,6 +135,47 @@ module tmu_engine #(
     end
   end
 
+  // The banks take walkers in the order of their last grant. A granted
+  // walker goes behind each walker that was not granted in the same cycle,
+  // so every other walker passes a waiting one at most once. One bit is kept
+  // for each pair i < j, set while i goes first. The reset order is the age
+  // order's.
+  function automatic int pair(input int first, input int second);
+    return first * WALKERS - first * (first + 1) / 2 + second - first - 1;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ahead <= '0;
+    end else begin
+      for (int i = 0; i < WALKERS; i++) begin
+        for (int j = i + 1; j < WALKERS; j++) begin
+          if (port_grant[i]) begin
+            ahead[pair(i, j)] <= 1'b0;
+          end else if (port_grant[j]) begin
+            ahead[pair(i, j)] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Spell the bank order as a matrix for the crossbar. The diagonal is the
+  // age order's, which is never set.
+  always_comb begin
+    for (int i = 0; i < WALKERS; i++) begin
+      for (int j = 0; j < WALKERS; j++) begin
+        if (i < j) begin
+          bank_older[i][j] = ahead[pair(i, j)];
+        end else if (i > j) begin
+          bank_older[i][j] = ~ahead[pair(j, i)];
+        end else begin
+          bank_older[i][j] = older[i][j];
+        end
+      end
+    end
+  end
+
   // place the walkers
   for (genvar w = 0; w < WALKERS; w++) begin : g_walker
     tmu_walker u_walker (
@@ -173,7 +217,7 @@ module tmu_engine #(
   tmu_bank_xbar #(
     .WALKERS (WALKERS)
   ) u_bank_xbar (
-    .older         (older),
+    .older         (bank_older),
     .read_request  (read_request),
     .write_request (write_request),
     .port_row      (port_row),

@@ -9,6 +9,10 @@ package tmu_pkg;
   localparam int ENGINES = 4;
   localparam int ENTRIES = 1024;
 
+  // Longest wait of a bank request in cycles, by walker count, as the
+  // specification derives it
+  localparam int BANK_WAIT_LIMIT = WALKERS <= 4 ? 12 : WALKERS == 5 ? 16 : WALKERS == 6 ? 20 : WALKERS == 7 ? 24 : 28;
+
   // field widths
   localparam int CONTEXT_BITS = 16;
   localparam int SOURCE_BITS = 20;

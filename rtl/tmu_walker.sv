@@ -422,10 +422,23 @@ module tmu_walker
     end
   end
 
+  // Count the cycles that the bank request has waited. The count serves only
+  // the bound below, so synthesis removes it.
+  int unsigned bank_wait;
+
+  always @(posedge clk) begin
+    if (!port_busy || port_grant) begin
+      bank_wait <= 0;
+    end else begin
+      bank_wait <= bank_wait + 1;
+    end
+  end
+
   // check the walker invariants
   load_idle : assert property (@(posedge clk) disable iff (!rst_n || !checking) load |-> state == IDLE);
   port_single : assert property (@(posedge clk) disable iff (!rst_n || !checking) $onehot0({read_request, write_request}));
   grant_requested : assert property (@(posedge clk) disable iff (!rst_n || !checking) port_grant |-> port_busy);
+  bank_wait_bound : assert property (@(posedge clk) disable iff (!rst_n || !checking) bank_wait <= BANK_WAIT_LIMIT);
   alloc_requested : assert property (@(posedge clk) disable iff (!rst_n || !checking) alloc_grant |-> alloc_request);
 
 endmodule
