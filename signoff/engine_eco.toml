@@ -39,7 +39,7 @@ model = ["tb/pvt_sensor_model.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "a metal-only ECO rewires spares that the released layout already holds, so every cell and fill cell keeps its place, the pins, ports, outline and clock tree stay as released, and so do V5 and M6, which carry only the supply above the signal layers M2 to M5"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, in the released layout that the ECO starts from"
 
 # Boundary budgets, as derived in the constraints document
 [[timing.port]]
