@@ -100,20 +100,21 @@ model:
 SIM := $(BUILD)/sim
 SIM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_2048x39.sv tb/pvt_sensor_model.sv
 SIM_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-SIM_TESTS = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 
+# Each run is one entry of the bench list, which may hold several plusargs.
 sim:
 	@mkdir -p $(SIM)
 	@printf '%s\n' $(filter-out views/pvt_sensor/pvt_sensor.v,$(TMU_RTL)) $(SIM_BENCH) $(SIM_MODELS) > $(SIM)/files.f
-	@failed=0; for test in $(SIM_TESTS); do \
-	  name=$${test#+test=}; \
-	  if $(call simulate,$(SIM)/files.f,tmu_tb,$$test,$(SIM)/$$name.log) \
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(SIM)/runs.txt
+	@failed=0; while read -r test; do \
+	  name=$$(echo "$${test#+test=}" | sed 's/ +then=/_then_/; s/ .*//'); \
+	  if $(call simulate,$(SIM)/files.f,tmu_tb,$$test,$(SIM)/$$name.log) < /dev/null \
 	     && [ "$$(tail -1 $(SIM)/$$name.log)" = "BENCH PASS" ]; then \
 	    echo "sim $$name: pass"; \
 	  else \
 	    echo "sim $$name: FAIL, see $(SIM)/$$name.log"; failed=1; \
 	  fi; \
-	done; exit $$failed
+	done < $(SIM)/runs.txt; exit $$failed
 
 # constraints and taps before routing, on the placed layout where the flow gives one
 ENGINE_PLACED ?= $(ENGINE_SYNTH)/synth.v

@@ -51,13 +51,13 @@
       "+test=single_bin",
       "+test=wildcards",
       "+test=overflow",
-      "+test=ecc",
+      "+test=ecc +then=alarm",
       "+test=backpressure",
-      "+test=alarm",
       "+test=registers",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=ordering"
+      "+test=ordering",
+      "+test=bank_contention"
     ]
   },
   "spec": "doc/plan.rst",
