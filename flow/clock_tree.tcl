@@ -46,6 +46,13 @@ report_tns
 # setup repair on the tree
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
+
+# Give setup slack beyond the recovery margin back to area and power, where the
+# level's settings ask for it.
+if {$recover_margin ne {}} {
+  repair_timing -recover_power 100 -setup_margin $recover_margin
+  detailed_placement
+}
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max

@@ -11,6 +11,7 @@ set clock_max_skew 25
 set clock_tree_options {}
 set register_bars {SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL}
 set setup_margin 0
+set recover_margin {}
 
 # Hold repair aims 8 ps past the constraints' 8 ps uncertainty. In release 1.0,
 # routing and extraction took up to 7.8 ps (top) and 12.0 ps (engine) from the
