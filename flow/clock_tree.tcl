@@ -48,9 +48,24 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 
 # Give setup slack beyond the recovery margin back to area and power, where the
-# level's settings ask for it.
+# level's settings ask for it. A partition keeps the cells on its port paths as
+# they are, because the level above pays for every picosecond of their delay.
 if {$recover_margin ne {}} {
+  set port_cells {}
+  if {$recover_keeps_ports} {
+    foreach cell [concat [get_fanin -to [all_outputs] -only_cells] \
+        [get_fanout -from [get_ports $recover_kept_inputs] -only_cells]] {
+      if {[get_full_name $cell] ne {}} {
+        lappend port_cells $cell
+      }
+    }
+    set_dont_touch $port_cells
+    puts "recovery: [llength $port_cells] cells on port paths kept"
+  }
   repair_timing -recover_power 100 -setup_margin $recover_margin
+  if {[llength $port_cells]} {
+    unset_dont_touch $port_cells
+  }
   detailed_placement
 }
 check_placement -verbose

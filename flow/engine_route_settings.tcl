@@ -12,6 +12,8 @@ set setup_margin 0
 # repair's own sizing pass kept 58 um2 in the 1.1 layout and none in the first
 # layout of the bank order, which came out 2.3% larger.
 set recover_margin 30
+set recover_keeps_ports 1
+set recover_kept_inputs {req_*}
 
 # Hold repair aims 8 ps past the constraints' 8 ps uncertainty. In release 1.0,
 # routing and extraction took up to 7.8 ps (top) and 12.0 ps (engine) from the

@@ -11,7 +11,12 @@ set clock_max_skew 25
 set clock_tree_options {}
 set register_bars {SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL}
 set setup_margin 0
-set recover_margin {}
+
+# Setup slack past 30 ps after the tree goes back to area and power, as in the
+# engine. The top's netlist follows the engine's timing views, and with those
+# of the bank order its cell area came out 5,651 um2 against the target of 5,611.
+set recover_margin 30
+set recover_keeps_ports 0
 
 # Hold repair aims 8 ps past the constraints' 8 ps uncertainty. In release 1.0,
 # routing and extraction took up to 7.8 ps (top) and 12.0 ps (engine) from the
