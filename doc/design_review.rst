@@ -5,7 +5,8 @@ The plan was reviewed before design work, against the requirements alone, by
 working concrete cases through it. A second reading of the plan added rows 16
 to 18, and a reading of the routed design, its documents and run records
 added rows 19 to 24. A reading of release 1.0 for power and area, and of its
-release documents, added rows 25 to 38. Each row gives the failing case, its severity, the change
+release documents, added rows 25 to 38, and the bank arbitration of release
+1.2 added rows 39 to 45. Each row gives the failing case, its severity, the change
 made, and the bench run or flow run that covers it. Bench runs are named by
 their ``+test=`` argument.
 
@@ -321,4 +322,70 @@ their ``+test=`` argument.
        on a copy of the gated engine, and a register that an ECO adds keeps
        a feedback multiplexer from spare gates (listed as open).
      - Run record *Engine ECO trial with clock gates*
-
+   * - 39
+     - With writes first and then the oldest walker, three walks that read one
+       bank take its port in a fixed turn, and a fourth walker on that bank
+       waits until they leave it. In 1.1 a head hit beside three walks of 63
+       entries waited 165 cycles.
+     - High
+     - Each bank grants writes first and then the walker whose last grant is
+       the oldest, with one order register for each pair of walkers, so each
+       other walker passes a waiting one at most once. Allocation and
+       responses keep the age order.
+     - ``bank_contention``, the assertion ``bank_wait_bound`` in every RTL
+       run, protocol model ``tmu_bank_order`` (run record *Bank port wait*)
+   * - 40
+     - A flag for each walker that lost its last request, ranked above the
+       age order and ordered by age among flagged walkers, still starves a
+       walker. Four older walkers on one bank are granted at cycles 0, 1, 2
+       and 3. Each asks again three cycles after its grant, loses once to the
+       flagged walker older than the fifth, and is granted the cycle after, so
+       the bank is taken every cycle and the fifth walker never reads.
+     - High
+     - The order is kept by the last grant, not by the age of the walk, so a
+       walker granted once falls behind every walker that waits.
+     - Reasoning on the worked case. The protocol model checks the rule that
+       was built, not this one.
+   * - 41
+     - The bound of a read depends on how soon a walker that ended a walk can
+       write again, since writes go first. With no gap between walks, four
+       walkers could write a bank in turn.
+     - Medium
+     - The specification derives the gap from the pipeline (a response must
+       reach the top before the walker is given a new request), and the
+       protocol model proves the bound with gaps of 4 and 6 cycles at four and
+       five walkers. Six to eight walkers are not checked.
+     - Protocol model ``tmu_bank_order`` (section *Bank order* of the protocol
+       models)
+   * - 42
+     - The change of row 39 built as a metal-only ECO misses setup at SS, by
+       144.9 ps and then 230.0 ps, because the spare clusters stand in one
+       column 11 to 44 um from the crossbar with two flops each and size-1
+       drivers.
+     - High
+     - Release 1.2 is a new layout of the engine in the same outline, pin map,
+       engine pins and port budgets. The shortfall by cell type and distance
+       is recorded.
+     - Run record *Engine, bank order as a metal-only ECO*, engine sign-off
+   * - 43
+     - The new layout came out 2.3% larger than the engine of 1.1, because the
+       setup repair's sizing pass after the tree took nothing back this time.
+     - Medium
+     - After the tree the engine gives setup slack past 30 ps back to area and
+       power.
+     - Engine sign-off (cell area and power)
+   * - 44
+     - The sign-off allows twelve bench runs, and the new run would be the
+       thirteenth.
+     - Low
+     - ``ecc`` and ``alarm`` share one run, the second after a reset of both
+       clock domains and of the bench's state, and print what they print
+       alone.
+     - Bench check of both levels
+   * - 45
+     - Walks of 64 entries spread the 1.1 wait over their entries (192 cycles,
+       6 cycles an entry), so a limit per entry does not fail them.
+     - Medium
+     - ``bank_contention`` adds a head hit beside three long walks on one
+       bank, which fails on 1.1 (165 cycles for one entry).
+     - ``bank_contention`` (run record *Bank port wait*)

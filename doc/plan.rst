@@ -345,8 +345,8 @@ Five walkers compare 5/3 entries a cycle. The bins of an engine are those with `
 
 A walker issues a bank read, the bank wrapper captures the word one cycle
 later, and the walker registers the compare in the third cycle. Each bank
-grants one access a cycle, writes first and then the oldest walker. A walker
-that loses waits a whole cycle. Because the banks have no write mask, a
+grants one access a cycle, as subsection *Bank arbitration* describes. A
+walker that loses waits a whole cycle. Because the banks have no write mask, a
 change of one field rewrites the whole word from a copy that the engine has
 just read.
 
@@ -359,6 +359,63 @@ order spread over all four banks.
 
 The engine sends its response only when its bank writes have been granted,
 so a later request to the same bin always reads the new lists.
+
+Bank arbitration
+----------------
+
+A walker holds one bank request at a time, a read or a write, until it is
+granted. Each bank grants writes first. Among the requests of one kind, it
+grants the walker whose last bank grant, at any bank, is the oldest. The
+engine keeps this bank order in one register for each pair of walkers. A
+granted walker goes behind every walker that was not granted in the same
+cycle, and of two walkers granted in one cycle at different banks the one with
+the higher number goes first. Reset gives the same order as the age order,
+the higher number first. Allocation and responses keep the age order, in which
+a walker becomes the youngest when it is loaded.
+
+The wait of a request is the number of cycles in which it is held and not
+granted. A write waits only for writes. Every other walker that passes it is
+then behind it, so a write waits at most ``WALKERS - 1`` cycles. A read is
+passed by each other walker's read at most once in the same way, and by
+writes. A walker writes only at the end of a walk: the new entry and the old
+tail after a miss, or the previous entry after a hit deeper in a list, so at
+most two words. A walker's next walk makes its first bank request at least
+eight cycles after the last grant of the walk before, because the response
+goes through the engine's response register to the top, which releases the
+walker, issues a new request, reads the head tables and dispatches it. The
+protocol model of one bank (*Protocol models*, section *Bank order*) checks
+every order of reads and writes that these rules allow, with a shorter gap
+between walks than the pipeline gives, and finds the longest wait of a read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``WALKERS``
+     - Gap between walks in the model
+     - Longest wait (cycles)
+   * - 4
+     - 4 cycles
+     - 12
+   * - 5
+     - 6 cycles
+     - 16
+   * - 6 to 8
+     - not checked
+     - 4 (``WALKERS`` - 1) is asserted, not proven
+
+At four and five walkers the bound is 4 (``WALKERS`` - 1) cycles. The RTL
+asserts this bound for its ``WALKERS`` (``BANK_WAIT_LIMIT``) in every
+walker.
+
+In release 1.1 each bank granted writes first and then the oldest
+walker. Three walks that read one bank then held its port in a fixed turn, and
+a fourth walker on that bank waited until they left it. A bank holds 256
+entries, so the wait was bounded only by the entries that the three walks read
+there, several hundred cycles. The bench run ``bank_contention`` starts four
+and then five walks of 64 entries whose entries lie in one bank, and then a
+head hit on a bank that three walks of 63 entries hold. With the age order the
+head hit waited 165 cycles, and the bound above was passed in the ``overflow``
+run as well.
 
 Engine boundary
 ---------------

@@ -9,9 +9,8 @@ package tmu_pkg;
   localparam int ENGINES = 4;
   localparam int ENTRIES = 1024;
 
-  // Longest wait of a bank request in cycles, by walker count, as the
-  // specification derives it
-  localparam int BANK_WAIT_LIMIT = WALKERS <= 4 ? 12 : WALKERS == 5 ? 16 : WALKERS == 6 ? 20 : WALKERS == 7 ? 24 : 28;
+  // longest wait of a bank request in cycles
+  localparam int BANK_WAIT_LIMIT = 4 * (WALKERS - 1);
 
   // field widths
   localparam int CONTEXT_BITS = 16;
