@@ -6,7 +6,7 @@ working concrete cases through it. A second reading of the plan added rows 16
 to 18, and a reading of the routed design, its documents and run records
 added rows 19 to 24. A reading of release 1.0 for power and area, and of its
 release documents, added rows 25 to 38, and the bank arbitration of release
-1.2 added rows 39 to 45. Each row gives the failing case, its severity, the change
+1.2 added rows 39 to 46. Each row gives the failing case, its severity, the change
 made, and the bench run or flow run that covers it. Bench runs are named by
 their ``+test=`` argument.
 
@@ -354,7 +354,7 @@ their ``+test=`` argument.
      - The specification derives the gap from the pipeline (a response must
        reach the top before the walker is given a new request), and the
        protocol model proves the bound with gaps of 4 and 6 cycles at four and
-       five walkers. Six to eight walkers are not checked.
+       five walkers. At five walkers a gap of 4 leaves the wait unbounded.
      - Protocol model ``tmu_bank_order`` (section *Bank order* of the protocol
        models)
    * - 42
@@ -389,3 +389,14 @@ their ``+test=`` argument.
      - ``bank_contention`` adds a head hit beside three long walks on one
        bank, which fails on 1.1 (165 cycles for one entry).
      - ``bank_contention`` (run record *Bank port wait*)
+   * - 46
+     - With eight walkers and writes first, a schedule that the walker rules
+       allow makes a read wait 38 cycles, above the 28 that the RTL asserts,
+       and the model finds no bound for six to eight walkers within its time
+       limit.
+     - Low
+     - None in 1.2, whose engine has five walkers. An engine with more walkers
+       needs its own bound first. Writes ordered like reads gave a bound of
+       ``WALKERS`` - 1 in a trial of the model, independent of the gap.
+     - Protocol model ``tmu_bank_order`` (*Protocol models*, *Bank order*),
+       listed as open

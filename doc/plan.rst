@@ -384,8 +384,8 @@ eight cycles after the last grant of the walk before, because the response
 goes through the engine's response register to the top, which releases the
 walker, issues a new request, reads the head tables and dispatches it. The
 protocol model of one bank (*Protocol models*, section *Bank order*) checks
-every order of reads and writes that these rules allow, with a shorter gap
-between walks than the pipeline gives, and finds the longest wait of a read:
+every order of reads and writes that these rules allow and finds the longest
+wait of a read:
 
 .. list-table::
    :header-rows: 1
@@ -395,17 +395,21 @@ between walks than the pipeline gives, and finds the longest wait of a read:
      - Longest wait (cycles)
    * - 4
      - 4 cycles
-     - 12
+     - 12 (9 at a gap of 8)
    * - 5
      - 6 cycles
-     - 16
+     - 16 (14 at a gap of 8)
    * - 6 to 8
-     - not checked
-     - 4 (``WALKERS`` - 1) is asserted, not proven
+     - 8 cycles
+     - not found, and schedules that the rules allow wait 16, 24 and 38 cycles
 
-At four and five walkers the bound is 4 (``WALKERS`` - 1) cycles. The RTL
-asserts this bound for its ``WALKERS`` (``BANK_WAIT_LIMIT``) in every
-walker.
+At five walkers the bound needs a gap of six cycles or more. With a gap of
+four, four walkers that store into empty lists write a bank in turn and a read
+waits without end. The RTL asserts 4 (``WALKERS`` - 1) cycles in every walker
+(``BANK_WAIT_LIMIT``), which is the bound at four and five walkers. For six to
+eight walkers it is no proven bound, and at eight a schedule of the model
+waits 38 cycles, more than the 28 asserted, so an engine with more than five
+walkers needs a bound of its own first.
 
 In release 1.1 each bank granted writes first and then the oldest
 walker. Three walks that read one bank then held its port in a fixed turn, and

@@ -8,17 +8,20 @@ follows the top and two engines cycle by cycle, with every table of the
 pipeline, and checks ordering, credits, storage and progress. Both follow the
 *Clearwater-TMU specification*, in which a result slot is released as its
 result leaves the result queue and each walker owns two write-back words that
-are reserved at the head-table read.
+are reserved at the head-table read. A third model follows the bank requests
+of the walkers of one engine and bounds how long a request waits for its bank.
 
 Running the models
 ==================
 
-You run both models with ``make model``, which calls
+You run the models with ``make model``, which calls
 ``model/murphi/run.sh`` with the build folder (``build/model`` by default).
 The script needs the Debian package ``rumur``. It generates each verifier with
 four threads, compiles it with ``cc -O2 -mcx16`` and runs it, and it fails
-when rumur is missing, when a check fails or when a cover is never reached.
-Each run writes its log to the build folder.
+when rumur is missing, when a check fails, when a cover is never reached or
+when the run of the release 1.1 bank rule does not fail. Each run writes its
+log to the build folder. The runs of the bank order model are listed in
+section *Bank order*.
 
 .. list-table::
    :header-rows: 1
@@ -49,11 +52,11 @@ Each run writes its log to the build folder.
      - 6 s
 
 The times are those of these runs on this machine and leave out the
-compilation. The whole script takes about 10 minutes, and each run stays under
-the specification's 5 minutes for one model. Idle fields are undefined in both
-models, so a state never differs by a value that is not in use, and reading
-such a value is an error. The age of a write-back word is undefined while its
-slot is empty.
+compilation. The whole script takes about 15 minutes, and each run stays under
+the specification's 5 minutes for one model. Idle fields are undefined in every
+model, so a state never differs by a value that is not in use, and reading such
+a value is an error. The age of a write-back word is undefined while its slot
+is empty.
 
 Lists model
 ===========
@@ -394,3 +397,228 @@ unless stated, and each test starts after reset and clearing.
    middle entry. Then a header on context 0x0010 must hit P3, a header on
    context 0x0252 must hit P1, and a further header on context 0x0010 must be
    stored.
+
+Bank order
+==========
+
+``model/murphi/tmu_bank_order.m`` follows one bank of an engine cycle by
+cycle, with the bank requests of ``WALKERS`` walkers and the order bits of the
+bank arbiter. It gives the longest wait of a request under the bank rule of
+release 1.2, and it shows that the rule of release 1.1 bounds no wait. A
+request waits in every cycle in which it is held and not granted.
+
+Walker behaviour
+----------------
+
+The model gives each walker every sequence of bank requests that the
+following rules allow. The walker of release 1.1 keeps them, and a later
+walker must keep them for the bounds below to hold.
+
+* A walker holds at most one bank request at a time, a read or a write, until
+  it is granted. A request can be granted in the cycle in which it is made.
+* A walk is a sequence of reads followed by at most two writes. A walk that
+  starts with no read has at most one write, and a walk may end with no
+  write.
+* After a read is granted in cycle c, the next read of the walk comes in cycle
+  c + 3 at the earliest, because the word is captured and compared first.
+* The first write can come in cycle c + 1 after the last read of the walk (the
+  new entry of a miss, written after the old tail is read). It can go to any
+  bank.
+* The second write rewrites the old tail. It goes to the bank that the walk
+  read the old tail from. It comes no sooner than one cycle after the first
+  write is granted and no sooner than cycle c + 3, because the walker copies
+  the old tail first.
+* The first request of a walk comes no sooner than ``GAP`` cycles after the
+  last grant of the walk before. In the design the gap is at least 8 cycles.
+* The bank of each request, the kind of the next request and any delay beyond
+  the earliest cycle are free.
+
+``REWRITE_BANK`` and ``TAIL_COPY`` set to false drop the last two conditions
+on the second write, which can then go to any bank and come in cycle c + 2.
+
+The bank grants one request a cycle. In release 1.2 (``AGE_ORDER`` false) it
+grants writes first, and among the requests of one kind the walker that no
+other requester is ahead of in the bank order. At the end of each cycle every
+walker granted at any bank goes behind every walker that was not granted. The
+design puts the higher walker number first among walkers granted in one cycle.
+The model places them in every order instead, which includes the design's and
+keeps the walkers symmetric. In release 1.1 (``AGE_ORDER`` true) the order
+changes only when a walker starts a walk, and that walker becomes the
+youngest.
+
+Model
+-----
+
+The walkers are a scalarset, and one of them is observed. The model counts
+the waits of the observed walker's requests on the modelled bank, which by
+symmetry covers every walker. A cycle is a sequence of rules: the walkers make
+their requests one after the other, the bank grants one, and the order bits
+and counters are updated. The walkers act in the order of their state, so that
+one set of requests is reached once. These choices keep the state space small
+and remove no sequence of grants at the modelled bank:
+
+* A request to another bank is granted in the cycle in which it is made. A
+  request that waits there changes the modelled bank only through its grant,
+  which is the same as a request made later.
+* After a read, a walk can go on with reads or writes at any later cycle. A
+  walk that ends after a read and the next walk that starts with a read are
+  therefore one walk of the model, which allows more than the gap does. A
+  second write that comes ``GAP`` cycles after the first is taken as the single
+  write of a new walk.
+* A read on the modelled bank that is made behind the observed walker's
+  waiting read, or while the observed walker waits with a write, cannot be
+  granted before that request. The model has the walker make it after that
+  grant instead, which gives the same grants.
+
+With ``FULL_ORDER`` true the model keeps every order bit. This does not
+finish within 5 minutes for five walkers, so the runs with more than four
+walkers use a cut that keeps only the bits between the observed walker and the
+others and changes the model in three ways:
+
+* The bank goes to any requester that the observed walker's bits allow, so the
+  order among the other walkers is free. A walker granted in the same cycle as
+  the observed one stays tied with it until one of the two is granted again,
+  and either may then pass the other.
+* The observed walker can read three cycles after any grant of its own and
+  write one cycle after, whatever its walk.
+* Only the waits of the observed walker's reads are counted. A write waits
+  only for writes, and every walker that passes it goes behind it, so it waits
+  at most ``WALKERS`` - 1 cycles.
+
+Each change allows more than the full model, so a bound that holds in the cut
+holds in the full model. With four walkers the cut gives the same longest
+waits as the full model, 12 cycles at a gap of 4 and 9 at a gap of 8. With
+five walkers it gives the same as the cut without the second change, 16
+cycles at a gap of 6 and 14 at a gap of 8. The cut leaves out the checks of
+the total order and of the single grant, which the full run makes.
+
+The model checks these properties:
+
+* No request of the observed walker waits more than ``WAIT_BOUND`` cycles.
+* With every order bit kept, the bits form a total order after every cycle,
+  and at most one walker is granted the bank in a cycle.
+* No state is left without an enabled rule. A bank with requests and no
+  requester that may be granted would be such a state.
+
+Three covers confirm that the runs reach a request that waits the whole
+bound, a write granted ahead of an older read, and four walkers granted in one
+cycle. The first makes the bound of a passing run the smallest that holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Walkers
+     - Gap
+     - Order bits
+     - ``WAIT_BOUND``
+     - States
+     - Time at 4 threads
+   * - ``tmu_bank_order``
+     - 4
+     - 4
+     - all
+     - 12
+     - 4,190,296
+     - 42 s
+   * - ``tmu_bank_order_five``
+     - 5
+     - 6
+     - cut
+     - 16
+     - 12,726,525
+     - 128 s
+   * - ``tmu_bank_order_age``
+     - 4
+     - 4
+     - all, release 1.1
+     - 12
+     - about 14 million to the failure
+     - 143 s
+
+Results
+-------
+
+Release 1.2 gives the longest waits of a read below. A plain figure is the
+smallest ``WAIT_BOUND`` that passes with the cover of the whole bound
+reached, from the full model for four walkers and from the cut for five. A
+figure with "or more" is the wait of the schedule described below. A gap of 8
+is that of the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Walkers
+     - Gap 4
+     - Gap 5
+     - Gap 6
+     - Gap 8
+   * - 4
+     - 12
+     - not run
+     - not run
+     - 9
+   * - 5
+     - no bound
+     - 17
+     - 16
+     - 14
+   * - 6
+     - no bound
+     - not run
+     - not run
+     - 16 or more
+   * - 7
+     - no bound
+     - not run
+     - not run
+     - 24 or more
+   * - 8
+     - no bound
+     - not run
+     - not run
+     - 38 or more
+
+In the longest wait of five walkers at a gap of 6, the four other walkers are
+ahead of the observed read. Each of them reads the bank once and then writes a
+new entry and an old tail there, which takes 12 cycles. The first three to
+finish then start walks that store into empty lists, and their single writes
+reach the bank 6 cycles after their last grants, which adds 4 cycles. The
+bound of 16 cycles for five walkers holds for every gap of 6 cycles or more,
+and ``tmu_bank_order_five`` checks it at that gap. It does not hold at a gap
+of 4 or 5.
+
+At a gap of 4, four walkers whose walks store into empty lists write the bank
+once every four cycles each, one after the other, and a read of a fifth walker
+waits without end. The run with five walkers and a bound of 40 fails after
+4,880,288 states (47 s). A walker can stay idle, so more walkers only add
+behaviour, and six to eight walkers have no bound at that gap either. A larger
+gap only removes behaviour, so a bound found at one gap holds at every larger
+gap. The single writes fill the bank whenever ``WALKERS`` - 1 is at least the
+gap, so a gap of 8 bounds the wait for up to eight walkers.
+
+The model gives no figure for six to eight walkers at a gap of 8. The cut
+with six walkers was stopped after 305 million states and 67 minutes. The
+figures in the table for them are waits of one schedule, which the rules
+above allow. Every other walker is ahead of the read, reads the bank once,
+writes a new entry there from the next cycle and the old tail from the third
+cycle after its read, and then stores into empty lists every 8 cycles with one
+write to the bank each. With writes served first, the read waits 16 cycles
+with six walkers, 24 with seven and 38 with eight. The longest waits can only
+be longer.
+
+The two conditions on the second write matter. With ``REWRITE_BANK`` and
+``TAIL_COPY`` false, the other walkers read an old tail at another bank and
+write the modelled bank in the next two cycles. Four walkers then have no
+bound at a gap of 4 (the wait passes 40 cycles after 2,910,970 states in the
+full model), and five walkers wait up to 17 cycles at a gap of 8. Five other
+walkers fill the bank at that gap, each with a read at another bank and two
+writes every 10 cycles, so six or more walkers have no bound.
+
+With ``AGE_ORDER`` true, ``tmu_bank_order_age`` fails the bound of 12. The
+observed walker starts a walk and becomes the youngest, while the three other
+walkers, whose walks started earlier, read the bank every three cycles and
+write it at the ends of their walks. The read has waited 13 cycles when the
+check stops. Three walkers that read every three cycles keep the bank busy
+for as long as their walks last, so in release 1.1 only the length of the
+lists bounds the wait.

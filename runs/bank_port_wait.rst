@@ -81,3 +81,29 @@ Not shown
   assertion, which is not in the netlists that the gate-level runs use.
 * The walker that takes each walk is inferred from the top's rule of the
   lowest free walker, not read.
+
+Mutants of the bank order
+=========================
+
+Two mutants of the new arbitration were applied by hand to copies of the RTL
+of commit ``5f9066c`` and run with ``+test=bank_contention`` in the
+four-state simulator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Bench checks
+     - Assertion ``bank_wait_bound``
+   * - The crossbar takes the age order, so the bank order is ignored
+     - fail: the head hit beside three walks takes 168 cycles an entry
+     - fires 479 times
+   * - The order registers never change after reset
+     - pass: walker 0 waits 193 cycles over 64 entries, 6.0 cycles an entry
+     - fires 335 times
+
+Both runs fail. The second fails only by the RTL assertion, so the bench's
+own checks at the ports do not catch a bank order that never changes, and a
+netlist run or a mutant run without assertions would pass it. A head hit on
+walker 0 beside three walks on its bank would catch it at the ports. That
+phase is not written yet.

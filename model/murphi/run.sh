@@ -12,8 +12,8 @@ if ! command -v rumur > /dev/null; then
 fi
 mkdir -p "$build"
 
-# Generate, compile and run one verifier at four threads
-check() {
+# Generate and compile one verifier at four threads
+generate() {
   local name=$1
   local source=$2
   local deadlock=$3
@@ -24,7 +24,15 @@ check() {
 
   echo "$name: compiling"
   cc -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread
+}
 
+# Generate, compile and run one verifier
+check() {
+  local name=$1
+  local source=$2
+  local deadlock=$3
+
+  generate "$name" "$source" "$deadlock"
   echo "$name: checking, log in $build/$name.log"
   local start=$SECONDS
   if "$build/$name" > "$build/$name.log" 2>&1 && grep -q "No error found" "$build/$name.log"; then
@@ -85,6 +93,35 @@ drop_covers "$build/tmu_pipeline_age.m" "pass refused for a bin of the older por
 check tmu_pipeline "$build/tmu_pipeline.m" off
 check tmu_pipeline_five "$build/tmu_pipeline_five.m" off
 check tmu_pipeline_age "$build/tmu_pipeline_age.m" off
+
+# Generate, compile and run one verifier that must fail the named invariant
+check_fails() {
+  local name=$1
+  local source=$2
+  local deadlock=$3
+  local expected=$4
+
+  generate "$name" "$source" "$deadlock"
+  echo "$name: checking, log in $build/$name.log"
+  local start=$SECONDS
+  if ! "$build/$name" > "$build/$name.log" 2>&1 && grep -q "$expected\" failed" "$build/$name.log"; then
+    echo "$name: failed as expected ($expected), $(grep -E -o '[0-9]+ states' "$build/$name.log" | tail -1) in $((SECONDS - start)) s"
+  else
+    echo "$name: FAILED, the run did not end with \"$expected\" after $((SECONDS - start)) s"
+    grep -E "failed|not hit|error\(s\) found|No error found" "$build/$name.log" || true
+    failed=1
+  fi
+}
+
+# Bank order model of release 1.2, with every order bit at four walkers and
+# with the order cut to the observed walker at five. Release 1.1 must fail
+# the bound of 1.2.
+sized_copy "$models/tmu_bank_order.m" "$build/tmu_bank_order.m" WALKERS=4 GAP=4 WAIT_BOUND=12 FULL_ORDER=true
+sized_copy "$models/tmu_bank_order.m" "$build/tmu_bank_order_five.m" WALKERS=5 GAP=6 WAIT_BOUND=16
+sized_copy "$models/tmu_bank_order.m" "$build/tmu_bank_order_age.m" WALKERS=4 GAP=4 WAIT_BOUND=12 FULL_ORDER=true AGE_ORDER=true
+check tmu_bank_order "$build/tmu_bank_order.m" stuck
+check tmu_bank_order_five "$build/tmu_bank_order_five.m" stuck
+check_fails tmu_bank_order_age "$build/tmu_bank_order_age.m" stuck "request waits too long"
 
 if [ "$failed" -ne 0 ]; then
   echo "protocol models: FAILED"
