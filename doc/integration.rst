@@ -9,12 +9,25 @@ block's supply pins are its M9 straps. You place it in R0, because its ports
 are assigned to fixed edges for the receive pipeline, the host command
 queue, the DMA engine and the APB fabric.
 
-Unless a figure names another run, it comes from the whole sign-off of
-release 1.1 from a fresh clone of commit ``d8bd9e6`` and from ``make handoff``
-on its build (*Sign-off of release 1.1* in ``runs/``). Its layout is the one
-that ``make layout`` builds from commit ``17cad19`` on. Release 1.1 keeps the
-outline, the pin map, the engine's pins and the port budgets of 1.0. ``make handoff`` collects the views under ``build/handoff/`` and ``make
-handoff-check`` reads them back.
+Unless a figure names another run, it comes from the release sign-off of
+release 1.2 from a fresh clone of commit ``5f9066c`` and from ``make handoff``
+on its build (*Sign-off of release 1.2* in ``runs/``). ``make handoff`` collects
+the views under ``build/handoff/`` and ``make handoff-check`` reads them back.
+
+Release 1.2 keeps the outline, the pin map, the engine's pins and the port
+budgets of 1.1 and 1.0. The abstracts of both levels (``TOP.lef``) are the
+same files as in 1.1, byte for byte. The engine was laid out again for its new
+bank arbitration, so its timing views and the top's changed. Every table of
+the engine's views whose first entry moved by more than 0.5 ps is listed in
+``runs/view_changes_1_2.txt``. At SS the largest moves were +64.0 ps on the
+clock-to-output of ``rsp_handle[21]``, +108.0 ps on the hold constraint of
+``req_key[49]`` and -106.6 ps on the setup constraint of ``req_other[17]``,
+and the top's timing in the same run was met on those views. The top's own views moved more, since its layout
+was redone over the new engine views: at SS the largest moves were +165.9 ps
+on the clock-to-output of ``post_ready``, +131.6 ps on the hold constraint of
+``post_data[30]`` and -157.4 ps on the setup constraint of ``hdr_data[82]``.
+Every port still meets its budget in the sign-off. The mean clock arrival at
+the top's registers moved 41.3 ps later at SS (section *Clocks*).
 
 Outline and layers
 ==================
@@ -272,10 +285,10 @@ on ``VDDS`` alone, and ``make handoff-check`` confirms that ``VDDS`` feeds
 nothing else. ``VSS`` is
 shared by the sensor and the core.
 
-The static drop inside the block, with the bumps as ideal sources, was 1.04%
-on ``VDD``, 0.94% on ``VSS`` and 0.29% on ``VDDS`` at the top, and 0.21% and
-0.20% inside an engine (sign-off of each level). The drops of the two levels
-add, so the unit drops at most 1.25% on ``VDD`` and 1.14% on ``VSS``. Against
+The static drop inside the block, with the bumps as ideal sources, was 0.71%
+on ``VDD``, 0.94% on ``VSS`` and 0.29% on ``VDDS`` at the top, and 0.29% and
+0.31% inside an engine (sign-off of each level). The drops of the two levels
+add, so the unit drops at most 1.00% on ``VDD`` and 1.25% on ``VSS``. Against
 the specification's 2.5% on ``VDD`` and ``VSS`` and 2.0% on ``VDDS``, this
 leaves 1.25%, 1.36% and 1.71% for the bumps, the package and your supply
 network. These figures rest on estimated
@@ -316,17 +329,17 @@ names the register that is taken as ``-reference_pin``:
      - ``apb_pclk``, mean arrival
      - ``clk``, latest insertion and skew over both levels
    * - SS
-     - 370.0 ps
-     - 148.3 ps
-     - 432.0 ps, 51.4 ps
+     - 411.3 ps
+     - 194.1 ps
+     - 453.7 ps, 35.5 ps
    * - TT
-     - 271.2 ps
-     - 108.4 ps
-     - 313.9 ps, 34.8 ps
+     - 303.8 ps
+     - 143.4 ps
+     - 332.5 ps, 26.3 ps
    * - FF
-     - 216.4 ps
-     - 86.1 ps
-     - 249.0 ps, 28.3 ps
+     - 243.7 ps
+     - 114.8 ps
+     - 265.1 ps, 23.1 ps
 
 The arrivals are those of ``make handoff``, and the insertion and skew those
 of ``make layout-clocks``, both on extracted wires. The specification allows
@@ -335,7 +348,7 @@ of ``make layout-clocks``, both on extracted wires. The specification allows
 The budgets assume that the receive pipeline, the host command queue and the
 DMA engine clock their registers at the ports with the same insertion delay
 as this block's mean arrival, so build their trees to the same arrival at
-each corner (370.0 ps at SS, 28.1 ps later than in release 1.0). A difference moves the budget. For an input,
+each corner (411.3 ps at SS, 41.3 ps later than in release 1.1). A difference moves the budget. For an input,
 each picosecond by which your launching register is early is setup margin
 gained and hold margin lost at the block, and for an output it is the
 reverse. The block has no clock output and no generated clock.
@@ -434,22 +447,22 @@ inverted output, so a bit that passes N flops is inverted N times.
      - Ports
    * - 0
      - ``clk``
-     - 7,790, with the chains of ``u_engine0`` and chain 0 of ``u_engine2``
+     - 7,803, with the chains of ``u_engine0`` and chain 0 of ``u_engine2``
      - ``scan_in[0]`` to ``scan_out[0]``
    * - 1
      - ``clk``
-     - 7,790, with the chains of ``u_engine1`` and chain 1 of ``u_engine2``
+     - 7,803, with the chains of ``u_engine1`` and chain 1 of ``u_engine2``
      - ``scan_in[1]`` to ``scan_out[1]``
    * - 2
      - ``clk``
-     - 7,790, with the chains of ``u_engine3``
+     - 7,804, with the chains of ``u_engine3``
      - ``scan_in[2]`` to ``scan_out[2]``
    * - 3
      - ``apb_pclk``
      - 82, the APB-domain flops
      - ``scan_in[3]`` to ``scan_out[3]``
 
-A load takes 7,790 shift cycles. Every clock gate has its test enable on
+A load takes 7,804 shift cycles. Every clock gate has its test enable on
 ``scan_en``, so shift clocks every flop. In shift mode the tester's share of the
 10 ns cycle is 3.0 ns at every scan port, ``scan_en`` included, counted from
 the mean arrival of the chain's clock. In functional mode ``scan_en`` must be
@@ -532,10 +545,11 @@ Known limits
 * Requests to one bin are served in arrival order, so traffic on a single
   context resolves about one request every ten cycles. The sustained rate of
   one request every two cycles needs requests spread over bins.
-* Three walks in one bank take its port in a fixed turn, so a fourth walker on
-  that bank can wait until one of them ends, up to about 3,000 cycles for
-  1,024 entries. The latency targets assume no such pile-up.
+* A walker waits at most 16 cycles for a bank (five walkers), so walks that
+  meet on one bank share it: four such walks took 4.0 cycles an entry and
+  five took 5.0 in the bench run ``bank_contention``, against 3 alone. In
+  release 1.1 a fourth walker could wait until three walks left the bank.
 * A list word staged for its head-table write is written within 33 cycles,
   and any word within 660 cycles. The second bound rests on reasoning, not on
   a run.
-* The engine's ``VSS`` drop (0.48%) is close to its share of 0.5%.
+* The engine's ``VSS`` drop (0.31%) uses most of its share of 0.5%.

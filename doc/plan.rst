@@ -566,9 +566,9 @@ Size
 
 The first estimate was 22,000 cells an engine and 14,000 at the top, about
 102,000 for the unit. The planned size below replaces it with the measured
-netlists of release 1.1, whose clock gates take the place of the enable
-multiplexers (20,730 and 29,228 cells in release 1.0). Nothing was added or
-left out to meet either figure.
+netlists of release 1.2. Those of 1.1 held 17,269 and 20,304 cells, before the
+bank order's ten registers, and those of 1.0, without clock gates, 20,730 and
+29,228. Nothing was added or left out to meet either figure.
 
 .. list-table::
    :header-rows: 1
@@ -578,12 +578,12 @@ left out to meet either figure.
      - Registers
      - Basis
    * - Engine
-     - 17,269
-     - 3,918
+     - 17,440
+     - 3,928
      - Five walkers (23,601 cells with six in release 1.0), the 1,024-bit
        free map and the bank crossbar
    * - Top
-     - 20,304
+     - 19,821
      - 7,786
      - The storage below, which the first estimate left out
 
@@ -621,8 +621,8 @@ The top's registers are mostly storage that the pipeline needs:
      - In-flight bins and credits, dispatch register, write stages, result
        register, APB bridge, counters and synchronizers
 
-After routing, the unit holds 105,447 cells, not counting taps, decap and
-filler, against the first estimate of 102,000 (135,903 in release 1.0):
+After routing, the unit holds 107,588 cells, not counting taps, decap and
+filler, against the first estimate of 102,000 (105,447 in release 1.1):
 
 .. list-table::
    :header-rows: 1
@@ -633,25 +633,26 @@ filler, against the first estimate of 102,000 (135,903 in release 1.0):
      - Other repair cells
      - Total
    * - Engine, each of four
-     - 17,077
-     - 682
-     - 1,533
-     - 19,292
+     - 17,745
+     - 550
+     - 1,516
+     - 19,811
    * - Top
-     - 21,028
-     - 790
-     - 6,461
-     - 28,279
+     - 20,835
+     - 998
+     - 6,511
+     - 28,344
    * - Unit
-     - 89,336
-     - 3,518
-     - 12,593
-     - 105,447
+     - 91,815
+     - 3,198
+     - 12,575
+     - 107,588
 
-The figures come from the layout of release 1.1 (commit ``17cad19``),
-counted by ``scripts/repair_cells.py`` in the final netlists. Hold cells are the
-delay cells and buffers of hold repair, and other repair cells the buffers
-that setup, slew, load and wire-length repair inserted.
+The figures come from the layout of release 1.2 (commit ``5f9066c``),
+counted by ``scripts/repair_cells.py`` in the final netlists of its release
+run. Hold cells are the delay cells and buffers of hold repair, and other
+repair cells the buffers that setup, slew, load and wire-length repair
+inserted.
 
 Modules
 =======

@@ -20,6 +20,229 @@ clone of the repository.
      - ``4151ea2``
      - ``f1af76d``, from a fresh clone
      - Clock gating and repair recovery, for power and area
+   * - 1.2
+     - ``5f9066c``
+     - ``5f9066c``, from a fresh clone
+     - A bounded wait at the engine's bank ports, by a new engine layout
+
+Release 1.2
+===========
+
+Release 1.2 is commit ``5f9066c``. It bounds the wait of a walker at a bank
+of the engine. In 1.1 each bank granted writes first and then the oldest
+walker, so three walks that read one bank held its port in a fixed turn and a
+fourth walker waited until they left it, 165 cycles for a head hit in the
+bench and past 16 cycles in ordinary overflow traffic. A match unit cannot
+leave a request behind unrelated walks that long. The outlines, the top's pin
+map, the engine's pins and the port budgets are those of 1.1, and both
+abstracts are the same files, so the unit drops into the place of 1.1.
+
+What changed
+------------
+
+* Each bank grants writes first and then the walker whose last grant, at any
+  bank, is the oldest (specification, *Match engine*, *Bank arbitration*).
+  One register for each pair of walkers holds the order, ten at five walkers.
+  Allocation and responses keep the age order. A wait is at most 16 cycles
+  at five walkers, which a protocol model of one bank proves (*Protocol
+  models*, *Bank order*), and every walker asserts it in the RTL.
+* The change was tried twice as a metal-only ECO on the routed engine of 1.1.
+  Both attempts routed clean and missed setup at SS, by 144.9 and 230.0 ps,
+  because the spare clusters stand 11 to 44 um from the crossbar with two
+  flops each and size-1 drivers (*Engine, bank order as a metal-only ECO*).
+  The engine was therefore laid out again, in the same outline, pin map,
+  engine pins and port budgets. No spare cell is used, and every net is
+  routed anew.
+* After the clock tree, both levels give setup slack past 30 ps back to area
+  and power. The engine keeps the cells on its port paths as they are, since
+  the top pays for their delay. Without this the engine came out 2.3% larger
+  than in 1.1, and the top missed its cell area once the engine recovered
+  slack on its outputs.
+* The bench gains the run ``bank_contention`` (*Bank port wait*). ``ecc`` and
+  ``alarm`` share one run, so that the bench keeps its twelve runs, and each
+  prints what it prints alone.
+* The engine's timing views were written again from the new layout. Every
+  arc that moved by more than 0.5 ps is listed in ``runs/view_changes_1_2.txt``.
+
+Figures against 1.1
+-------------------
+
+The 1.1 figures come from the whole sign-off of 1.1 (*Sign-off of release
+1.1*). The 1.2 figures come from the release sign-off of 1.2 from a fresh
+clone of commit ``5f9066c`` (*Sign-off of release 1.2*), with ``make
+report-gating``, ``make layout-clocks``, ``scripts/power_groups.py`` and
+``scripts/repair_cells.py`` on the same build. Power is at the sign-off's
+workload at TT, and every power and IR figure rests on the estimated SRAM and
+sensor powers.
+
+.. list-table:: Engine
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - 1.2
+     - Target of 1.2
+   * - Spares used
+     - none
+     - none (new layout)
+     -
+   * - Nets routed again
+     - -
+     - every net (new layout)
+     -
+   * - Setup slack, SS
+     - +82.1 ps
+     - +39.9 ps
+     - 0 or more
+   * - Hold slack, FF
+     - +9.0 ps
+     - +9.1 ps
+     - 0 or more
+   * - Cell power (``power_mw`` less ``macro_power_mw``)
+     - 4.76 mW
+     - 4.81 mW (+1.1%)
+     - 4.81 mW at most (1% above 1.1)
+   * - Clock tree, clock gates included
+     - 1.95 mW
+     - 2.02 mW
+     -
+   * - Cell area (``cell_area_um2``)
+     - 3,058.5 um2
+     - 3,054.7 um2
+     - 3,089 um2 at most (1% above 1.1)
+   * - Hold and other repair cells
+     - 682 and 1,533
+     - 550 and 1,516
+     - 2,520 at most
+   * - Synthesized cells
+     - 17,269
+     - 17,440
+     -
+   * - Wire length
+     - 219,294 um
+     - 220,010 um
+     -
+   * - Static IR drop, VDD and VSS
+     - 0.21%, 0.20%
+     - 0.29%, 0.31%
+     - 0.5% each
+   * - Bench: head hit, further entry, workload, single bin
+     - 10, 3, 631, 100
+     - 10, 3, 631, 100
+     - 11 at most, 3 at most, 500 or more
+   * - Longest bank wait, bench run ``bank_contention``
+     - 165 cycles (head hit beside three walks), 192 summed over a walk
+     - within 16 cycles (assertion), 127 summed over a walk of 64 entries
+     - 16 cycles at most
+
+.. list-table:: Top
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - 1.2
+     - Target of 1.2
+   * - Setup slack, SS
+     - +44.4 ps
+     - +63.7 ps
+     - 0 or more
+   * - Hold slack, FF
+     - +6.6 ps
+     - +8.3 ps
+     - 0 or more
+   * - Cell power of the top's own cells
+     - 10.79 mW
+     - 11.00 mW
+     - 12.65 mW at most
+   * - Unit power
+     - 125.30 mW
+     - 125.73 mW
+     - 132.3 mW at most
+   * - Cell area (``cell_area_um2``)
+     - 5,557.7 um2
+     - 5,548.9 um2
+     - 5,611 um2 at most
+   * - Hold and other repair cells
+     - 790 and 6,461
+     - 998 and 6,511
+     - 5,350 at most (open since 1.1)
+   * - Synthesized cells
+     - 20,304
+     - 19,821
+     -
+   * - Insertion and skew over both levels, SS
+     - 432.0 ps, 51.4 ps
+     - 453.7 ps, 35.5 ps
+     - 595 ps, 100 ps
+   * - Flat timing across both levels
+     - setup +39.1 ps, hold +7.7 ps
+     - setup +37.0 ps, hold +8.6 ps
+     - 0 or more
+   * - Static IR drop, VDD, VSS and VDDS
+     - 1.04%, 0.94%, 0.29%
+     - 0.71%, 0.94%, 0.29%
+     - 2.0% each
+   * - Bench figures
+     - 10, 3, 631, 100
+     - 10, 3, 631, 100
+     - as for the engine
+
+
+Slack given up
+--------------
+
+* Engine setup, +82.1 to +39.9 ps at SS, on the request input
+  ``req_walker[0]`` into ``g_walker[1].u_walker.read_request[3]``. The
+  recovery after the tree gives the slack past 30 ps to area and power. It
+  keeps the cells on the engine's port paths, but not the logic between the
+  input register and the walkers.
+* Flat timing, setup +39.1 to +37.0 ps at SS, at the APB read data output
+  ``apb_prdata[21]``.
+* Insertion over both levels, 432.0 to 453.7 ps at SS. The top's registers
+  now see the clock 41.3 ps later on average (411.3 ps), so the port budgets
+  count from a later arrival (*Integration notes*, *Clocks*).
+
+Open in 1.2
+-----------
+
+* The engine's cell power is 4.81 mW, 1.1% above 1.1 against the limit of
+  1%, missed by 0.007 mW. Its clock tree holds 123 buffers in place of 89 and
+  takes 0.07 mW more, while the recovery saved in the logic.
+* The bank wait is proven for four and five walkers only, and an engine with
+  eight walkers would exceed the asserted 4 (``WALKERS`` - 1) cycles
+  (specification, *Bank arbitration*).
+* The protocol model of the bank landed after the release commit, in commit
+  ``980c917``.
+* A bank order that never changes is caught only by the RTL assertion, and
+  the age-order bit of walkers 3 and 0 survives the engine's mutants (29 of
+  30 caught). The run that answers them is not written yet.
+* The top's RTL check leaves 121 of 24,401 compare points to random cycles,
+  all behind the head tables' SEC-DED trees (README, *Status*).
+* The top's repair cells, open since 1.1, and every open point and known
+  limit of 1.1 but the bank wait, stand.
+
+Release sign-off of 1.2
+-----------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran in a fresh clone of commit
+``5f9066c`` with an empty build folder, beside the folder of the locked
+limits, and compared every figure with the record. The engine gave SIGNOFF
+PASS and the top SIGNOFF PASS, with ``lock`` and ``record`` PASS at both
+levels (19 of 19 and 20 of 20 figures), and every own check passed, all from
+the same commit. The run took 97 minutes. ``make handoff`` and ``make
+handoff-check`` on its build passed (*Sign-off of release 1.2*). The record
+was renewed by runs of single checks with ``--record`` on the working build of
+the same sources, not by a whole run.
+
+Rebuilding release 1.2
+----------------------
+
+In a clone checked out at commit ``5f9066c``, with an empty ``build/``
+folder, run::
+
+   make signoff SIGNOFF_FLAGS=--release
+   make handoff
+   make handoff-check
 
 Release 1.1
 ===========
@@ -483,8 +706,10 @@ Known limits
 
 * Requests to one bin are served in arrival order, so traffic on a single
   context resolves about one request every ten cycles.
-* A fourth walker on a bank that three walks use waits until one of them
-  ends, up to about 3,000 cycles for 1,024 entries.
+* In releases 1.0 and 1.1 a fourth walker on a bank that three walks read
+  waits until they leave the bank, for several hundred cycles (165 cycles
+  for a head hit beside three walks of 63 entries in the bench run
+  ``bank_contention``). Release 1.2 bounds the wait to 16 cycles.
 * The write-back bound for any list word (660 cycles) rests on reasoning.
   The bound for a staged word (33 cycles) is measured.
 * Two setup phases in a row to different core registers are not specified

@@ -453,3 +453,53 @@ that the run did not record.
      - 0
      - 5,557.7 um2
      - 63.8%
+   * - *Engine, bank order as a metal-only ECO*, first change list
+     - engine
+     - ECO, detailed route
+     - -144.9 ps (flow)
+     - -
+     - +9.1 ps (flow)
+     - 0
+     - 0
+     - 3,058.5 um2
+     - 52.5%
+   * - *Engine, bank order as a metal-only ECO*, second change list
+     - engine
+     - ECO, detailed route
+     - -230.0 ps (flow)
+     - -
+     - +9.1 ps (flow)
+     - 0
+     - 0
+     - 3,058.5 um2
+     - 52.5%
+   * - *Sign-off of release 1.2*, first layout of the bank order
+     - engine
+     - GDS
+     - +97.1 ps (sign-off)
+     - 0
+     - +7.4 ps (sign-off)
+     - 0
+     - 0
+     - 3,129.3 um2
+     - 52.5%
+   * - *Sign-off of release 1.2*, release run of ``5f9066c``
+     - engine
+     - GDS
+     - +39.9 ps (sign-off)
+     - 0
+     - +9.1 ps (sign-off)
+     - 0
+     - 0
+     - 3,054.7 um2
+     - 52.5%
+   * - *Sign-off of release 1.2*, release run of ``5f9066c``
+     - tmu
+     - GDS
+     - +63.7 ps (sign-off)
+     - 0
+     - +8.3 ps (sign-off)
+     - 0
+     - 0
+     - 5,548.9 um2
+     - 63.8%
