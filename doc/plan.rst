@@ -337,7 +337,9 @@ Match engine
 ============
 
 Each engine holds four 256x128 banks, ``WALKERS`` walkers, a 1,024-bit
-free-entry map and the list update logic. ``WALKERS`` may be 4 to 8. The
+free-entry map and the list update logic. ``WALKERS`` may be 4 or 5, the
+counts for which subsection *Bank arbitration* gives a bound on a bank
+request's wait, and the engine stops elaboration at any other count. The
 module default is 5, the count that brought the first synthesis of the engine
 nearest the first estimate of 22,000 cells. Section *Size* gives the planned
 size that replaced it.
@@ -405,11 +407,10 @@ wait of a read:
 
 At five walkers the bound needs a gap of six cycles or more. With a gap of
 four, four walkers that store into empty lists write a bank in turn and a read
-waits without end. The RTL asserts 4 (``WALKERS`` - 1) cycles in every walker
-(``BANK_WAIT_LIMIT``), which is the bound at four and five walkers. For six to
-eight walkers it is no proven bound, and at eight a schedule of the model
-waits 38 cycles, more than the 28 asserted, so an engine with more than five
-walkers needs a bound of its own first.
+waits without end. Every walker asserts 4 (``WALKERS`` - 1) cycles
+(``BANK_WAIT_LIMIT``, from the engine's ``WALKERS``), which is the bound at four
+and five walkers. Six to eight walkers have no proven bound, and at eight a
+schedule of the model waits 38 cycles, so the engine takes four or five.
 
 In release 1.1 each bank granted writes first and then the oldest
 walker. Three walks that read one bank then held its port in a fixed turn, and

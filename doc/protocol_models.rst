@@ -191,8 +191,7 @@ holds a word in every cycle of the wait, and every write cycle writes that
 word. At most ``WRITE_AGE_LIMIT`` reads come between two write cycles, and the
 round-robin fill stages at most ``SLOTS`` − 1 words of other walkers ahead of
 it. The threshold of four only adds write cycles. With four engines of five
-walkers and the limit of 32, the bound is 20 × 33 = 660 cycles, or 1,056
-cycles with eight walkers.
+walkers and the limit of 32, the bound is 20 × 33 = 660 cycles.
 
 Without the rule the age run fails after 19 cycles. A post on bin 0 is stored
 and its posted-list word waits, a second post on bin 0 waits in the window
@@ -594,8 +593,9 @@ waits without end. The run with five walkers and a bound of 40 fails after
 4,880,288 states (47 s). A walker can stay idle, so more walkers only add
 behaviour, and six to eight walkers have no bound at that gap either. A larger
 gap only removes behaviour, so a bound found at one gap holds at every larger
-gap. The single writes fill the bank whenever ``WALKERS`` - 1 is at least the
-gap, so a gap of 8 bounds the wait for up to eight walkers.
+gap. The single writes fill the bank only when ``WALKERS`` - 1 is at least the
+gap, so at a gap of 8 they do not fill it with up to eight walkers, which
+alone bounds no wait.
 
 The model gives no figure for six to eight walkers at a gap of 8. The cut
 with six walkers was stopped after 305 million states and 67 minutes. The
@@ -605,7 +605,7 @@ writes a new entry there from the next cycle and the old tail from the third
 cycle after its read, and then stores into empty lists every 8 cycles with one
 write to the bank each. With writes served first, the read waits 16 cycles
 with six walkers, 24 with seven and 38 with eight. The longest waits can only
-be longer.
+be longer. The engine therefore takes four or five walkers.
 
 The two conditions on the second write matter. With ``REWRITE_BANK`` and
 ``TAIL_COPY`` false, the other walkers read an old tail at another bank and

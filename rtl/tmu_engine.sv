@@ -39,6 +39,12 @@ module tmu_engine #(
   localparam int LIST_BITS = tmu_pkg::LIST_BITS;
   localparam int PAIRS = WALKERS * (WALKERS - 1) / 2;
 
+  // A bank request's wait is bounded for four and five walkers only
+  // (specification, subsection Bank arbitration), so no other count elaborates.
+  if (WALKERS < 4 || WALKERS > 5) begin : g_walkers_refused
+    $fatal(1, "tmu_engine: WALKERS is %0d, and the engine takes 4 or 5", WALKERS);
+  end
+
   logic [WALKERS-1:0] load;
   logic [WALKERS-1:0][WALKERS-1:0] older;
   logic [PAIRS-1:0] ahead;
@@ -178,7 +184,9 @@ module tmu_engine #(
 
   // place the walkers
   for (genvar w = 0; w < WALKERS; w++) begin : g_walker
-    tmu_walker u_walker (
+    tmu_walker #(
+      .WALKERS (WALKERS)
+    ) u_walker (
       .clk             (clk),
       .rst_n           (rst_n),
       .load            (load[w]),

@@ -9,9 +9,6 @@ package tmu_pkg;
   localparam int ENGINES = 4;
   localparam int ENTRIES = 1024;
 
-  // longest wait of a bank request in cycles
-  localparam int BANK_WAIT_LIMIT = 4 * (WALKERS - 1);
-
   // field widths
   localparam int CONTEXT_BITS = 16;
   localparam int SOURCE_BITS = 20;

@@ -2,7 +2,10 @@
 
 module tmu_walker
   import tmu_pkg::*;
-(
+#(
+  // the engine's walker count, which sets the bound on a bank request's wait
+  parameter int WALKERS = tmu_pkg::WALKERS
+) (
   input  logic                    clk,
   input  logic                    rst_n,
 
@@ -423,7 +426,9 @@ module tmu_walker
   end
 
   // Count the cycles that the bank request has waited. The count serves only
-  // the bound below, so synthesis removes it.
+  // the bound below, so synthesis removes it. The bound is that of the
+  // specification's subsection Bank arbitration for the engine's walker count.
+  localparam int BANK_WAIT_LIMIT = 4 * (WALKERS - 1);
   int unsigned bank_wait;
 
   always @(posedge clk) begin
