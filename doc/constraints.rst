@@ -226,13 +226,8 @@ resets and the alarm have no input delay and so no hold check.
      - ``apb_pclk``
      - 1,066.67 ps, hold dropped
      - Acknowledge and core state through synchronizers, with the read data
-       held from acknowledge until the request falls
-   * - ``clk``
-     - ``apb_prdata``, ``apb_pslverr``
-     - 3,316.67 ps (4,066.67 ps in shift)
-     - The held read data and error flag reach these outputs without an APB
-       register, so the bound is one core period on the chip plus the
-       budget outside
+       held from acknowledge until the request falls and taken into
+       ``apb_pclk`` registers ahead of ``apb_prdata`` and ``apb_pslverr``
    * - ``u_sensor/alarm``
      - Both alarm synchronizers
      - 1,066.67 ps

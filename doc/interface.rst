@@ -61,7 +61,8 @@ Ports
      - in
      - 1
      - south
-     - APB clock, 200 MHz, asynchronous to ``clk``
+     - APB clock, 200 MHz, asynchronous to ``clk``. ``apb_pclk`` may stop
+       while no APB access and no reset is in progress.
    * - ``apb_presetn``
      - in
      - 1
@@ -201,8 +202,8 @@ long ``res_ready`` stays low.
      - The posted receive's
    * - Either
      - overflow or error
-     - The header's, or 0
-     - The posted receive's, or 0
+     - The header's for a header, 0 for a posted receive
+     - The posted receive's for a posted receive, 0 for a header
 
 Matching
 ========
@@ -223,7 +224,9 @@ returns the overflow status, stores nothing and increments the overflow
 counter.
 
 An uncorrectable head-table word ends the request with the error status,
-changes no list and sets the sticky error bit. A correctable one is corrected,
+changes no list and sets the sticky error bit. Nothing rewrites the word, so
+every later request of the bin ends with the error status, and the entries of
+its lists stay in use, until a core reset. A correctable one is corrected,
 counted and written back, and the request proceeds normally.
 
 Ordering and outcomes
@@ -253,7 +256,8 @@ Ordering and outcomes
    * - ``ECC_INJECT`` and head-table writes
      - The mask applies to the first head-table word written after the core
        register is loaded, which is a few ``clk`` cycles before the APB
-       write completes, and is then cleared.
+       write completes, and is then cleared. When one cycle writes both
+       SRAMs, only the word of SRAM 0 takes the mask.
 
 Rates and latency
 =================
@@ -289,8 +293,8 @@ A bin is never held in flight by reads alone.
 Registers
 =========
 
-The registers are 32 bits wide at word addresses. APB-domain registers answer
-with no wait state. Core-domain registers add wait states for a handshake
+The registers are 32 bits wide at word addresses. Bits that no field lists
+read 0 and ignore writes. APB-domain registers answer with no wait state. Core-domain registers add wait states for a handshake
 across the clocks, about three ``apb_pclk`` cycles. An address that is not
 listed answers with ``PSLVERR``. A write to a read-only register is ignored
 and answers OKAY. While the core is in reset or clearing its head tables, an
@@ -302,8 +306,9 @@ An access ends in the cycle in which ``PREADY`` is high. A master that drops
 which the APB protocol does not allow. The unit recovers from it. An
 abandoned access to a core register is still carried out in the core, unless
 it is abandoned while an earlier abandoned access is still being answered, in
-which case it is dropped. Its answer is discarded, and the next access waits for
-that handshake to end and then returns its own register. A setup phase held
+which case it is dropped. Its answer is discarded, and the next core-register
+access waits for that handshake to end and then returns its own register. An
+APB-domain register answers at once. A setup phase held
 for more than one cycle, which APB does not allow either, starts the core
 access once. When its answer arrives during the setup phase, the access ends
 in its first access cycle.
@@ -349,7 +354,7 @@ in its first access cycle.
      - RW
      - 0
      - Bit 0 ``ecc_error``, sticky, cleared by writing 1; bit 1 ``alarm``,
-       RO; bit 2 ``paused``, RO, 1 while pause or the alarm holds new walks
+       RO; bit 2 ``paused``, RO, ``CTRL.pause`` or the synchronized alarm
    * - 0x108
      - ``ECC_INJECT``
      - core
@@ -400,7 +405,10 @@ Resets
 ``apb_pclk`` edges after ``apb_presetn`` falls until four edges after it
 rises. A transfer accepted in the two cycles before the reset takes effect is
 dropped with the rest. A core-register access made in the first cycle after
-the clearing ends is served normally.
+the clearing ends is served normally. An access that starts less than nine
+``apb_pclk`` cycles before the clearing ends may be served or refused, and
+one that waits for no earlier core-register handshake, less than two cycles
+before it.
 
 Sensor codes
 ============
@@ -408,8 +416,10 @@ Sensor codes
 The sensor converts while ``SENSOR_CTRL.en`` is 1 and delivers a new pair of
 codes every 16 ``apb_pclk`` cycles. ``SENSOR_DATA`` shows the first pair, with
 ``valid`` set, from the 17th ``apb_pclk`` edge after the edge that completes
-the write of ``en``. While ``en`` is 0, no code is captured and ``SENSOR_DATA``
-keeps the last codes with ``valid`` at 0.
+the write of ``en``. A new trim shows in ``SENSOR_DATA`` by the 17th
+``apb_pclk`` edge after the edge that completes its write. While ``en`` is 0,
+no code is captured and ``SENSOR_DATA`` keeps the last codes with ``valid``
+at 0.
 
 .. list-table::
    :header-rows: 1

@@ -382,9 +382,10 @@ passed by each other walker's read at most once in the same way, and by
 writes. A walker writes only at the end of a walk: the new entry and the old
 tail after a miss, or the previous entry after a hit deeper in a list, so at
 most two words. A walker's next walk makes its first bank request at least
-eight cycles after the last grant of the walk before, because the response
-goes through the engine's response register to the top, which releases the
-walker, issues a new request, reads the head tables and dispatches it. The
+eight cycles after the last write grant of the walk before and seven after its
+last read grant, because the response goes through the engine's response
+register to the top, which loads the walker again no sooner than subsection
+*Engine boundary* gives at ``req_walker``. The
 protocol model of one bank (*Protocol models*, section *Bank order*) checks
 every order of reads and writes that these rules allow and finds the longest
 wait of a read:
@@ -443,7 +444,9 @@ that it knows to be free, and takes a response in every cycle.
      - in
      - 1
      - Synchronous reset, active low, from the top's reset pipeline. All
-       entries become free and every walker idle.
+       entries become free and every walker idle. ``req_valid`` is 0 while
+       ``rst_n`` is 0, and may be 1 from the first cycle after ``rst_n``
+       rises.
    * - ``scan_en``
      - in
      - 1
@@ -463,7 +466,11 @@ that it knows to be free, and takes a response in every cycle.
    * - ``req_walker``
      - in
      - 3
-     - The walker that takes it, below ``WALKERS``, idle
+     - The walker that takes it, below ``WALKERS`` and idle. The top loads a
+       walker again at the earliest 6 cycles after a hit or stored response,
+       and 4 cycles after an overflow or error response, counted from the
+       edge that takes ``rsp_valid`` to the edge that takes ``req_valid``; the
+       wait bound of subsection *Bank arbitration* rests on these gaps
    * - ``req_kind``
      - in
      - 1

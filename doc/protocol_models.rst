@@ -428,7 +428,9 @@ walker must keep them for the bounds below to hold.
   write is granted and no sooner than cycle c + 3, because the walker copies
   the old tail first.
 * The first request of a walk comes no sooner than ``GAP`` cycles after the
-  last grant of the walk before. In the design the gap is at least 8 cycles.
+  last grant of the walk before. In the design it is at least 8 cycles after
+  a write grant and 7 after a read grant (*Clearwater-TMU specification*,
+  subsection Bank arbitration).
 * The bank of each request, the kind of the next request and any delay beyond
   the earliest cycle are free.
 
