@@ -8,7 +8,7 @@ SHELL := /bin/bash
 BUILD := build
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all synth-engine synth-tmu model model-test sim equiv-engine early-engine early-tmu ci ci-bench signoff FORCE
+.PHONY: all synth-engine synth-tmu model model-test sim sim-walkers equiv-engine early-engine early-tmu ci ci-bench signoff FORCE
 
 all: synth-engine synth-tmu
 
@@ -116,6 +116,32 @@ sim:
 	  fi; \
 	done < $(SIM)/runs.txt; exit $$failed
 
+# Engine bench at each walker count. The engine takes four or five walkers, so a run at
+# eight passes only if elaboration refuses it, before the bench prints its first line.
+SIM_WALKERS := $(BUILD)/sim-walkers
+SIM_WALKERS_REFUSAL := tmu_engine: WALKERS is 8, and the engine takes 4 or 5
+
+sim-walkers:
+	@mkdir -p $(SIM_WALKERS)
+	@printf '%s\n' $(ENGINE_RTL) tb/models/fakeram_256x128.sv tb/tmu_engine_tb.sv > $(SIM_WALKERS)/files.f
+	@failed=0; for walkers in 4 5; do \
+	  log=$(SIM_WALKERS)/walkers_$$walkers.log; \
+	  if $(call simulate,$(SIM_WALKERS)/files.f,tmu_engine_tb,+test=bank_contention -G WALKERS=$$walkers,$$log) < /dev/null \
+	     && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then \
+	    echo "sim-walkers walkers_$$walkers: pass"; \
+	  else \
+	    echo "sim-walkers walkers_$$walkers: FAIL, see $$log"; failed=1; \
+	  fi; \
+	done; \
+	log=$(SIM_WALKERS)/walkers_8.log; \
+	if $(call simulate,$(SIM_WALKERS)/files.f,tmu_engine_tb,+test=bank_contention -G WALKERS=8,$$log) < /dev/null; then \
+	  echo "sim-walkers walkers_8: FAIL, the run at eight walkers elaborated and passed, see $$log"; failed=1; \
+	elif grep -q '^tmu_engine_tb:' $$log || ! grep -qF '$(SIM_WALKERS_REFUSAL)' $$log; then \
+	  echo "sim-walkers walkers_8: FAIL, the run at eight walkers was not refused at elaboration, see $$log"; failed=1; \
+	else \
+	  echo "sim-walkers walkers_8: pass, refused"; \
+	fi; exit $$failed
+
 # constraints and taps before routing, on the placed layout where the flow gives one
 ENGINE_PLACED ?= $(ENGINE_SYNTH)/synth.v
 TMU_PLACED ?= $(TMU_SYNTH)/synth.v
@@ -130,7 +156,7 @@ early-tmu: $(TMU_PLACED)
 # ci-floorplan-check (both levels against the floorplan and scan targets). The top's early run
 # takes its placed layout and the engine's views of every corner. The bench checks share no
 # files with the other steps, so they run beside them and their log is printed at the end.
-CI_STEPS ?= model-test synth-engine ci-place-engine equiv-engine early-engine engine-views synth-tmu ci-floorplan-check early-tmu
+CI_STEPS ?= model-test sim-walkers synth-engine ci-place-engine equiv-engine early-engine engine-views synth-tmu ci-floorplan-check early-tmu
 
 ci:
 	@mkdir -p $(BUILD)

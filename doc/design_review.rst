@@ -395,8 +395,16 @@ their ``+test=`` argument.
        and the model finds no bound for six to eight walkers within its time
        limit.
      - Low
-     - None in 1.2, whose engine has five walkers. An engine with more walkers
-       needs its own bound first. Writes ordered like reads gave a bound of
-       ``WALKERS`` - 1 in a trial of the model, independent of the gap.
-     - Protocol model ``tmu_bank_order`` (*Protocol models*, *Bank order*),
-       listed as open
+     - The engine takes four or five walkers and stops elaboration at any
+       other count. Writes ordered like reads gave a bound of ``WALKERS`` - 1
+       in a trial of the model, independent of the gap.
+     - Protocol model ``tmu_bank_order`` (*Protocol models*, *Bank order*)
+   * - 47
+     - The walkers' wait bound came from the package's walker count, so an
+       engine elaborated with another count asserted 16 cycles, and at eight
+       walkers a legal contention fired the assertion.
+     - Medium
+     - Each walker takes the engine's ``WALKERS`` and asserts
+       4 (``WALKERS`` - 1) cycles; the bench runs the engine at each allowed
+       count.
+     - ``make sim-walkers`` (run record *Walker count*)
