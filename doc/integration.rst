@@ -13,6 +13,9 @@ Unless a figure names another run, it comes from the release sign-off of
 release 1.2 from a fresh clone of commit ``5f9066c`` and from ``make handoff``
 on its build (*Sign-off of release 1.2* in ``runs/``). ``make handoff`` collects
 the views under ``build/handoff/`` and ``make handoff-check`` reads them back.
+Release 1.3 (commit ``139ad40``) has the netlists, routed layouts, abstracts
+and timing views of 1.2, and its release sign-off gave the same figures
+(*Sign-off of release 1.3*), so every note here holds for both.
 
 Release 1.2 keeps the outline, the pin map, the engine's pins and the port
 budgets of 1.1 and 1.0. The abstracts of both levels (``TOP.lef``) are the

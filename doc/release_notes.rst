@@ -24,6 +24,74 @@ clone of the repository.
      - ``5f9066c``
      - ``5f9066c``, from a fresh clone
      - A bounded wait at the engine's bank ports, by a new engine layout
+   * - 1.3
+     - ``139ad40``
+     - ``139ad40``, from a fresh clone
+     - The bank-wait bound of the engine's own walker count, four or five
+       walkers, the engine bench, and corrected documents; the layout of 1.2
+
+Release 1.3
+===========
+
+Release 1.3 is commit ``139ad40``, from which its release sign-off ran. Its
+netlists, layouts and views are those of 1.2, so the unit drops into the
+place of 1.2 unchanged.
+
+What changed
+------------
+
+* Each walker asserts the bank-wait bound of the engine's own ``WALKERS``,
+  4 (``WALKERS`` - 1) cycles. In 1.2 it took the package's count, five, so an
+  engine elaborated with another count asserted 16 cycles.
+* The engine takes four or five walkers and stops elaboration at any other
+  count, since the protocol model of the bank proves a bound only for those
+  (specification, *Match engine*, *Bank arbitration*). The specification
+  allowed 4 to 8 before.
+* ``make sim-walkers`` runs the engine alone, driven as the top drives it,
+  on a bank contention case at four and five walkers, and checks that eight
+  are refused (run record *Walker count*). CI runs it.
+* The interface, the specification and the constraints document give what a
+  reader had to guess: an uncorrectable head-table word keeps failing its
+  bin until a core reset; the handle and descriptor of overflow and error
+  results; unlisted register bits; a stopped ``apb_pclk``; which SRAM takes
+  the ``ECC_INJECT`` mask; ``STATUS.paused``; which accesses wait after an
+  abandoned one; when a new trim shows; which accesses near the end of the
+  clearing may be refused; the gaps between a walker's walks that the top
+  guarantees; and how soon the engine takes a request after reset. The
+  stale budget row for ``apb_prdata`` and ``apb_pslverr`` is gone.
+* The protocol model of the bank and its document are part of the release
+  commit.
+
+Figures
+-------
+
+Every figure that rests on the layout equals that of 1.2 (*Sign-off of
+release 1.3*): both netlists are byte-identical to those of 1.2's sources,
+and so are the routed DEFs and the engine's abstract and views. The engine's
+mutants caught 28 of 30 (1.2: 29 of 30), since the draw follows the RTL; its
+new survivor changes a register that no later state reads before it is set
+again. The engine's twelve bench runs took 46.3 s in the release run, beside
+another run's bench (target 40 s).
+
+Open in 1.3
+-----------
+
+* Every open point of 1.2 but the walker counts above and the late protocol
+  model stands: the engine's cell power (1.1% above 1.1), the mutant
+  survivors, the top's RTL check points on random cycles and the top's repair
+  cells.
+* The record that the release run compared with is that of 1.2, renewed by
+  runs of single checks.
+
+Rebuilding release 1.3
+----------------------
+
+In a clone checked out at commit ``139ad40``, with an empty ``build/``
+folder, run::
+
+   make signoff SIGNOFF_FLAGS=--release
+   make handoff
+   make handoff-check
 
 Release 1.2
 ===========

@@ -503,3 +503,23 @@ that the run did not record.
      - 0
      - 5,548.9 um2
      - 63.8%
+   * - *Sign-off of release 1.3*, release run of ``139ad40``, the layout of 1.2
+     - engine
+     - GDS
+     - +39.9 ps (sign-off)
+     - 0
+     - +9.1 ps (sign-off)
+     - 0
+     - 0
+     - 3,054.7 um2
+     - 52.5%
+   * - *Sign-off of release 1.3*, release run of ``139ad40``, the layout of 1.2
+     - tmu
+     - GDS
+     - +63.7 ps (sign-off)
+     - 0
+     - +8.3 ps (sign-off)
+     - 0
+     - 0
+     - 5,548.9 um2
+     - 63.8%
